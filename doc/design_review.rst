@@ -1,0 +1,84 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, from the requirements and the architecture alone, in two rounds. Each finding below was shown with a failing case. The fixes are part of the specification; the last column names the testbench run or flow run that covers each. Testbench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Quadtree split of CTU k+1: the top-right 64x64 CU writes unit (31, 15). The bottom-left CU at (0, 16) then reads its above-left position (-1, 15) from the same field-store word and takes the wrong motion and CP index. Binary and extended quadtree splits fail alike.
+     - serious
+     - Every read at x = -1 goes to the left CTU's column set, in line-store addresses 240 to 255, which swap with the CP stores at each CTU.
+     - ``directed`` (that split); ``random`` runs across CTU boundaries
+   * - 2
+     - With every unit written, a CTU of four 64x64 CUs takes at least 264 cycles for 1,024 pairs in 4x4 mode, and 8x8 mode runs at one pair a cycle.
+     - serious
+     - Only right-column and bottom-row units are stored; edge quads go first, interleaved with interior quads; the intake waits for the previous CU's edge writes.
+     - ``workload`` and ``workload8`` figures against the goals of 3,800 pairs per 1,000 cycles
+   * - 3
+     - A registered ``axi_bready`` held at 1 takes the write response at edge 2 while ``bvalid`` is still 1 at edge 3, so the response is taken twice; reads alike.
+     - serious
+     - ``fo_ready``, ``axi_bready`` and ``axi_rready`` feed one gate ahead of their valid flops; input channels use skid registers.
+     - ``axi`` (ready held high and random, responses counted); ``random`` (random ``fo_ready``)
+   * - 4
+     - After a shift leaves a lane's valid flags at 1, a core reset with every clock gate closed leaves them set, and the first affine CU sends the stale stage.
+     - serious
+     - The clock-gate wrapper holds its gate open while its domain's reset is asserted; the minimum reset length covers it.
+     - ``resets`` at the minimum length; random-start runs of the simulator; gate-level runs from random starts in sign-off
+   * - 5
+     - Core and register resets released together: the core takes a first CU of a picture two cycles later and latches a picture size of 0.
+     - moderate
+     - The intake holds a first CU of a picture while the register domain is in reset or ``CTRL.enable`` is 0.
+     - ``resets`` (all resets together, a CU offered in the first cycle after release; register reset inside a picture)
+   * - 6
+     - An AMVP CU predicted from L0 only carries an L1 MV in every lane, and motion compensation cannot tell it from a bi-predicted one.
+     - moderate
+     - The quad index takes 8 bits and the two bits freed carry ``inter_dir``.
+     - ``directed`` (L0-only, L1-only and bi-predicted CUs, beats checked field by field)
+   * - 7
+     - An affine 64x64 CU above covers columns 16k+8 to 16k+15. The first CU of CTU k+1 takes it as its above-left neighbour and needs column 16k+8, which the copy of CTU k has overwritten.
+     - moderate
+     - Two line-store entries are held for the first CU of the next CTU: the CTU's last column and the first column of the affine CU that covers it.
+     - ``directed`` (that geometry, inherited candidate checked against the model)
+   * - 8
+     - Eight of the fourteen macros face the die edge, another macro or a blocked channel with their pin edge, leaving about 480 wires a side to cross neighbouring macros.
+     - moderate
+     - Macros stand as back-to-back pairs with each pin edge facing open logic; the pass-through columns are placed clear of macros.
+     - floorplan check in CI (pin edge, orientation); congestion map of the first placement in the run records
+   * - 9
+     - The copy of CTU k's bottom row reads 16 units from one field-store bank. A 128x128 intra CU starting CTU k+1 writes its edge units, including row 31, before the copy has read them, so the line store takes intra entries.
+     - serious
+     - Field-store writes of the next CTU wait until the copy has read row 31; a CU that starts a new CTU row waits until the copy is written.
+     - ``directed`` (128x128 intra CU after a CTU end); ``random`` (one-CTU-wide picture)
+   * - 10
+     - The descriptor has no AMVP candidate selector and no subblock size, so the block cannot tell candidate 1 from candidate 0 or 8x8 from 4x4 subblocks.
+     - serious
+     - Header bits 28 and 29 select the AMVP candidate of each list, and bit 30 gives the subblock size.
+     - ``directed`` and ``random`` (both selectors, both sizes)
+   * - 11
+     - With a skid register, CU N+1 is taken one cycle after CU N and waits over 33 cycles before its list build starts, so its list completes far beyond 18 cycles after its transfer while an internal count still passes.
+     - moderate
+     - ``ci_ready`` is high for single cycles only, and the latency is counted from the transfer on the port.
+     - ``workload`` (latency figure); the testbench's check that ``ci_ready`` is never high in two successive cycles
+   * - 12
+     - A 64x64 affine CU at the CTU corner reads A2 and A0 from the column set and B3 and B0 from the line store, four reads of bank 0, so its list takes 19 cycles.
+     - moderate
+     - Column-set unit y is stored in bank (y + 2) mod 4, so no bank takes more than three reads.
+     - ``directed`` (that CU); ``workload`` latency figure
+   * - 13
+     - A core reset alone inside a picture clears the latched picture size; the next CU is neither a first CU nor processable.
+     - moderate
+     - After a core reset the intake discards CUs until a first CU of a picture, and sets ``ERROR.discarded``.
+     - ``resets`` (core reset inside a picture)
+   * - 14
+     - ``core_clk`` and ``cfg_clk`` reach each placement through separate branches; a 30 ps offset breaks a core-to-register path signed off with 5 ps of hold slack.
+     - moderate
+     - The integration notes bound the port-to-port skew at 20 ps, and the constraints add it to the uncertainty between the two clocks in both directions.
+     - sign-off timing in ``func`` at every corner

@@ -1,0 +1,342 @@
+Peppermint-AMV interface
+========================
+
+Peppermint-AMV takes coding-unit descriptors from the entropy decoder on the CU intake, and delivers the subblock motion field of every inter CU to motion compensation on the field output. A 512-bit sample bus passes through on its own clock, and an AXI4-Lite slave holds the configuration and status registers. This document gives what is seen at the ports and registers. The derivation rules behind the field are in the block specification (Peppermint-AMV specification).
+
+Ports
+-----
+
+Every input is captured in a flop at the block edge and every output is driven by a flop, with one exception: ``fo_ready``, ``axi_bready`` and ``axi_rready`` pass through one gate level ahead of the flop that holds the matching valid signal. Scan ports are used in the ``shift`` mode only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 850 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, ``core_clk`` divided by two outside the block, rising edges aligned with ``core_clk``
+   * - ``byp_clk``
+     - in
+     - 1
+     -
+     - west
+     - pass-through clock, 800 MHz, asynchronous to the others
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register reset, active low
+   * - ``byp_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - pass-through reset, active low
+   * - ``ci_valid``, ``ci_ready``, ``ci_data``
+     - in, out, in
+     - 1, 1, 192
+     - ``core_clk``
+     - north
+     - CU intake
+   * - ``fo_valid``, ``fo_ready``, ``fo_data``
+     - out, in, out
+     - 1, 1, 320
+     - ``core_clk``
+     - south
+     - field output
+   * - ``byp_in_valid``, ``byp_in_data``
+     - in
+     - 1, 512
+     - ``byp_clk``
+     - west
+     - pass-through input
+   * - ``byp_out_valid``, ``byp_out_data``
+     - out
+     - 1, 512
+     - ``byp_clk``
+     - east
+     - pass-through output
+   * - ``axi_*``
+     - 
+     - 
+     - ``cfg_clk``
+     - north
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - all clocks
+     - south
+     - scan enable and 16 chains
+
+Handshakes
+----------
+
+A transfer on a valid/ready channel takes place at a rising clock edge at which both valid and ready are high. The source holds valid and data stable from the cycle in which it raises valid until the transfer. The CU intake follows these rules on its own side:
+
+* ``ci_ready`` is high for single cycles only. After a cycle with ``ci_ready`` high it is low for at least one cycle, so a CU is never taken into a holding register ahead of its turn.
+* ``ci_ready`` rises only when the block can start the CU at once. The list-build time of an affine CU is counted from its transfer.
+* ``ci_ready`` may depend on the offered descriptor, because the intake samples ``ci_data`` every cycle while ``ci_valid`` is high. A first CU of a picture is not taken while the register domain is in reset or ``CTRL.enable`` is 0.
+
+The field output transfers one beat a cycle while ``fo_ready`` stays high. A beat is never repeated and never dropped, whatever the pattern of ``fo_ready``.
+
+CU descriptor
+-------------
+
+``ci_data`` holds one CU. Positions and sizes are in luma samples unless stated. A CU is 8 to 128 samples wide and high, in powers of two, lies inside one CTU of 128x128 samples and inside the picture, and starts on a multiple of 8 samples. Affine CUs are at least 16x16. The descriptors of a picture arrive in decode order, CTU by CTU in raster order, and inside a CTU in the decode order of its quadtree, binary and extended quadtree splits.
+
+.. list-table:: header, bits 47:0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 4:0
+     - ``cu_x``
+     - left edge in 4-sample units inside the CTU (even)
+   * - 9:5
+     - ``cu_y``
+     - top edge in 4-sample units inside the CTU (even)
+   * - 12:10
+     - ``log2_w``
+     - log2 of the width, 3 to 7
+   * - 15:13
+     - ``log2_h``
+     - log2 of the height, 3 to 7
+   * - 17:16
+     - ``kind``
+     - 0 intra, 1 translational inter, 2 affine merge, 3 affine AMVP
+   * - 18
+     - ``six_param``
+     - AMVP: 6-parameter model when 1, 4-parameter when 0
+   * - 21:19
+     - ``merge_idx``
+     - merge: candidate index, 0 to 4
+   * - 23:22
+     - ``inter_dir``
+     - AMVP and translational: 1 L0, 2 L1, 3 both lists
+   * - 25:24
+     - ``ref_idx_l0``
+     - AMVP and translational: L0 reference index
+   * - 27:26
+     - ``ref_idx_l1``
+     - AMVP and translational: L1 reference index
+   * - 28
+     - ``amvp_sel_l0``
+     - AMVP: L0 candidate, 0 or 1
+   * - 29
+     - ``amvp_sel_l1``
+     - AMVP: L1 candidate, 0 or 1
+   * - 30
+     - ``sub8``
+     - subblocks of 8x8 when 1, 4x4 when 0 (inter CUs)
+   * - 31
+     - ``first_pic``
+     - first CU of a picture
+   * - 32
+     - ``first_ctu``
+     - first CU of a CTU
+   * - 33
+     - ``last_ctu``
+     - last CU of a CTU
+   * - 47:34
+     -
+     - reserved, 0
+
+Fields that a kind does not use are ignored. The first CU of a picture is also the first CU of its CTU.
+
+The 144-bit union in bits 191:48 depends on ``kind``. Its MVs are signed two's complement in quarter-sample units. In the table, bit numbers count from bit 48.
+
+.. list-table:: union, bits 191:48
+   :header-rows: 1
+
+   * - kind
+     - bits (from 48)
+     - content
+   * - affine merge
+     - 34:0, 69:35
+     - collocated bottom-right motion for L0 and for L1, each: bit 0 valid, bits 2:1 reference index, bits 18:3 MV x, bits 34:19 MV y (16 bits each)
+   * - affine AMVP
+     - 143:0
+     - MVDs, 12 bits a component, signed, quarter-sample: component c (0 x, 1 y) of control point k (0 to 2) of list X (0, 1) at bits 72X + 24k + 12c + 11 : 72X + 24k + 12c
+   * - translational
+     - 31:0, 63:32
+     - L0 MV (x in 15:0, y in 31:16) and L1 MV (x in 47:32, y in 63:48), 16 bits a component
+   * - intra
+     -
+     - unused
+
+Field beat
+----------
+
+A beat carries an aligned 2x2 quad of subblocks of one CU. Lane k holds subblock k of the quad: 0 top left, 1 top right, 2 bottom left, 3 bottom right. MVs are signed 18-bit values in 1/16-sample units.
+
+.. list-table:: ``fo_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 77k + 17 : 77k
+     - ``l0_x``
+     - lane k, L0 MV x
+   * - 77k + 35 : 77k + 18
+     - ``l0_y``
+     - lane k, L0 MV y
+   * - 77k + 53 : 77k + 36
+     - ``l1_x``
+     - lane k, L1 MV x
+   * - 77k + 71 : 77k + 54
+     - ``l1_y``
+     - lane k, L1 MV y
+   * - 77k + 73 : 77k + 72
+     - ``ref_l0``
+     - lane k, L0 reference index
+   * - 77k + 75 : 77k + 74
+     - ``ref_l1``
+     - lane k, L1 reference index
+   * - 77k + 76
+     - ``valid``
+     - lane k holds a subblock of the CU (the four bits form the beat mask)
+   * - 311:308
+     - ``quad_x``
+     - horizontal quad index inside the CTU
+   * - 315:312
+     - ``quad_y``
+     - vertical quad index inside the CTU
+   * - 317:316
+     - ``inter_dir``
+     - 1 L0, 2 L1, 3 both
+   * - 318
+     - ``sub8``
+     - subblock size of the beat, 8x8 when 1
+   * - 319
+     - ``last``
+     - last beat of the CU
+
+A quad covers 8x8 samples in 4x4 mode and 16x16 samples in 8x8 mode, so ``quad_x`` and ``quad_y`` run from 0 to 15 and from 0 to 7 respectively. A lane whose subblock lies outside the CU has every field 0. The MV and reference index of a list that ``inter_dir`` does not name are 0.
+
+Every inter CU (translational, affine merge or affine AMVP) sends each of its quads exactly once, and its last beat has ``last`` set. Intra CUs send no beats. Beats of different CUs never interleave and CUs leave in the order in which they arrived. Inside a CU the order of quads is free: motion compensation must place each beat by ``quad_x`` and ``quad_y``. (The present implementation sends the quads that hold edge units of the CU first, interleaved with interior quads, as the block specification describes.)
+
+Pass-through
+------------
+
+``byp_in_valid`` and ``byp_in_data`` appear on ``byp_out_valid`` and ``byp_out_data`` three ``byp_clk`` cycles later: the input register, a middle stage, and the output register. The bus has no back-pressure. Data flops are not reset, so ``byp_out_data`` is undefined while ``byp_out_valid`` is low.
+
+Registers
+---------
+
+The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bit accesses are defined, and byte strobes select the bytes written. An address outside the map returns SLVERR, with read data 0, and a write there changes nothing. Fields not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``CTRL``
+     - 0 ``enable``, 1 ``bipred_zero``
+     - RW
+     - 0
+     - ``enable`` lets a first CU of a picture in; ``bipred_zero`` makes zero merge candidates bi-predicted (L0 only when 0)
+   * - 0x004
+     - ``PIC_SIZE``
+     - 9:0 ``width``, 25:16 ``height``
+     - RW
+     - 0
+     - picture size in 8-sample columns (1 to 960) and 8-sample rows (1 to 540)
+   * - 0x008
+     - ``STATUS``
+     - 0 ``busy``, 1 ``core_reset``, 2 ``wait_first``
+     - RO
+     - 
+     - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture
+   * - 0x00C
+     - ``ERROR``
+     - 0 ``discarded``, 1 ``merge_index``
+     - RW1C
+     - 0
+     - a CU was discarded after a core reset; a merge index above 4 arrived (candidate 4 was used)
+   * - 0x010
+     - ``CU_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - CUs taken on the intake since the core reset, wrapping
+   * - 0x014
+     - ``LIST_LATENCY``
+     - 7:0
+     - RW
+     - 0
+     - the longest time in ``core_clk`` cycles from the transfer of an affine CU to its complete candidate list, since the last clear; any write clears it
+   * - 0x018
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x414D5601
+     - block identification
+
+The core samples ``CTRL`` and ``PIC_SIZE`` when it starts a first CU of a picture and keeps the values for the whole picture. A change inside a picture takes effect at the next picture.
+
+``STATUS``, ``ERROR``, ``CU_COUNT`` and ``LIST_LATENCY`` are kept in the core domain. A core reset clears them, and a register reset leaves them. ``LIST_LATENCY`` reaches 18 at most.
+
+Requests on one register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AW, W and AR channels each have a one-entry holding register, and their ready outputs are high while it is empty and the domain is out of reset. Address and data of a write may arrive in either order. A write is made at the first edge at which its address and data are both held and ``axi_bvalid`` is low; at that edge the register changes and ``axi_bvalid`` rises. A read is made at the first edge at which its address is held and ``axi_rvalid`` is low; ``axi_rdata`` holds the registers as they stood before that edge. While a response waits, the slave takes one more request of that kind into its holding register and makes it after the response has been taken, so no response is lost or repeated.
+
+When a write and a read of one register are made at the same edge, the read returns the value from before the write; a read made at a later edge returns the new value. Writes to ``STATUS``, ``CU_COUNT`` and ``ID`` answer OKAY and change nothing. The clear of ``ERROR`` (byte 0 of the write) and of ``LIST_LATENCY`` acts in the core domain one ``core_clk`` cycle after ``axi_bvalid`` rises, exactly once a write. An error event in the same core cycle as its clear leaves the bit set, and a list-build time that arrives in the same core cycle as a clear is loaded.
+
+Resets
+------
+
+Each reset input is asynchronous and active low, and passes a two-stage synchronizer in its own domain. Every other register resets synchronously. A reset of one domain clears that domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - ports while in reset and until released
+     - minimum length
+   * - ``core_rst_n``
+     - intake, derivation, field generator, write-back, status registers; the stores become undefined and nothing in them is read until it is written again
+     - ``ci_ready`` 0, ``fo_valid`` 0
+     - 4 ``core_clk`` cycles
+   * - ``cfg_rst_n``
+     - ``CTRL``, ``PIC_SIZE``, the AXI4-Lite slave
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` 0
+     - 4 ``cfg_clk`` cycles
+   * - ``byp_rst_n``
+     - the pass-through valid bits
+     - ``byp_out_valid`` 0
+     - 4 ``byp_clk`` cycles
+
+The minimum length covers the two synchronizer stages, one cycle in which every synchronous reset acts (clock gates are held open while their domain is in reset), and one cycle of margin. The synchronized reset falls at the second edge that samples the reset input high, and the ports take transfers from the edge after it: the first AXI4-Lite transfer can be made at the third ``cfg_clk`` edge that samples ``cfg_rst_n`` high, and ``byp_in_valid`` is first taken at the second ``byp_clk`` edge.
+
+A core reset inside a picture leaves the core without the picture's configuration and position. After a core reset the intake therefore takes CUs and discards them, with no beats and no store writes, until a CU with ``first_pic`` set arrives; ``STATUS.wait_first`` is 1 in that time and ``ERROR.discarded`` is set by the first CU discarded. A register reset inside a picture changes nothing in the picture in progress, because the core keeps the values it sampled; the next first CU of a picture waits until ``CTRL.enable`` is 1 again. A pass-through reset drops the words in its three stages.

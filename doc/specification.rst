@@ -1,0 +1,484 @@
+Peppermint-AMV specification
+============================
+
+Peppermint-AMV derives the affine motion of AVS3 coding units and expands it into a motion field of 4x4 or 8x8 subblocks. It takes one 192-bit CU descriptor at a time from the entropy decoder, builds the affine merge list of five candidates or the affine AMVP list of two candidates for each reference list, sets up the 4- or 6-parameter model, and evaluates the model in ``LANES`` parallel lanes. The field goes to motion compensation at up to four MV pairs a cycle, and the right column and bottom row of every CU are written back into the CTU motion store, from which later CUs read their neighbours. A 512-bit sample bus from the reconstruction block to the loop filter passes through in three flop stages on its own clock. The block is hardened flat and placed twice in the decoder SoC, once in each decoder core.
+
+The ports, the descriptor and beat layouts, the registers and the resets are given in Peppermint-AMV interface. This document gives the function behind them, the stores, the schedule, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - intake
+     - ``amv_intake``
+     - input register, descriptor decode, CTU and picture tracking, acceptance interlock
+   * - neighbour fetch
+     - ``amv_fetch``
+     - neighbour positions, availability, bank mapping, reads of the field, line and CP stores
+   * - inherited builder
+     - ``amv_inherit``
+     - extrapolation of a neighbouring affine CU's model to the current CU's control points
+   * - constructed builder and pruner
+     - ``amv_construct``, ``amv_prune``
+     - corner combinations, one a cycle, each compared with the whole list and inserted in the same cycle
+   * - model setup
+     - ``amv_setup``
+     - candidate selection, MVD addition, gradients, CP store write
+   * - field generator
+     - ``amv_field``, ``amv_lane``
+     - ``LANES`` lanes evaluating the model at subblock centres, beat assembly, output register
+   * - write-back
+     - ``amv_writeback``
+     - per-bank queues into the field store, column-set writes, copy of each CTU's bottom row into the line store
+   * - control
+     - ``amv_axi_regs``, ``amv_core_status``
+     - AXI4-Lite slave and registers on ``cfg_clk``, status on ``core_clk``
+   * - pass-through
+     - ``amv_bypass``
+     - three stages of 513 flops on ``byp_clk``
+
+Arithmetic
+----------
+
+All MVs and gradients are signed two's complement. The following operators are used throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operator
+     - definition
+   * - ``clip18(a)``
+     - ``a`` limited to -131072 .. 131071
+   * - ``clip16(a)``
+     - ``a`` limited to -32768 .. 32767
+   * - ``round7(a)``
+     - ``(a + 64) >> 7``, where ``>>`` is an arithmetic shift (rounds half up)
+   * - ``up(m)``
+     - ``4 * m``: a stored quarter-sample MV taken to 1/16 sample
+   * - ``down(m)``
+     - ``clip16((m + 2) >> 2)``: a 1/16-sample MV taken to quarter-sample storage
+
+Control-point MVs, gradients and field MVs are 18-bit values in 1/16 sample. Stored MVs, descriptor MVs and MVDs are in quarter sample. An MVD is taken as ``4 * mvd``.
+
+Coordinates
+-----------
+
+Units are 4x4 luma samples. A CTU holds 32x32 units, with unit (0, 0) at its top left. The current CU has its top-left unit at (``xc``, ``yc``) = (``cu_x``, ``cu_y``), a width ``W`` = 2^``log2_w`` and height ``H`` = 2^``log2_h`` in samples, and ``wu`` = W/4, ``hu`` = H/4 units.
+
+The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. Every CU lies inside the picture.
+
+Neighbour positions
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - unit
+     - where
+   * - A0
+     - (xc - 1, yc + hu)
+     - below left
+   * - A1
+     - (xc - 1, yc + hu - 1)
+     - left, bottom
+   * - A2
+     - (xc - 1, yc)
+     - left, top
+   * - B0
+     - (xc + wu, yc - 1)
+     - above right
+   * - B1
+     - (xc + wu - 1, yc - 1)
+     - above, right
+   * - B2
+     - (xc - 1, yc - 1)
+     - above left
+   * - B3
+     - (xc, yc - 1)
+     - above, left
+
+Availability and source
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A position (x, y) whose picture unit lies left of, above, right of or below the picture is unavailable. Otherwise its availability and the store that holds its motion follow the first matching row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - available when
+     - source
+   * - y = -1, x = -1
+     - always
+     - line store column 16 ``ctu_col`` - 1, as it stood before the copy of the left CTU (see CTU boundaries)
+   * - y = -1
+     - always
+     - line store column (32 ``ctu_col`` + x) >> 1
+   * - x = -1, 0 <= y <= 31
+     - always
+     - left column set, unit y
+   * - 0 <= x <= 31, 0 <= y <= 31
+     - y < ``decoded[x]``
+     - field store, unit (x, y)
+   * - any other
+     - never
+     -
+
+``decoded[x]``, for each unit column x of the CTU, is the number of decoded unit rows at the top of that column. It is 0 at the first CU of each CTU, and after each CU it becomes ``yc + hu`` for every column from ``xc`` to ``xc + wu - 1``. The decode order of quadtree, binary and extended quadtree splits decodes each column of a CTU from the top down, so this count marks every decoded unit. A position whose motion is inter (``inter_dir`` not 0) is called inter; an inter position whose affine flag is set is called affine.
+
+Stores
+------
+
+Each store is a single-port SRAM macro behind a wrapper. A read returns its word in the next cycle. Every word below lists its fields from bit 0; unlisted bits are written as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - address map
+   * - line store
+     - ``fakeram_256x128``
+     - 4
+     - column c (0 to 959) in bank c mod 4 at address c div 4. Addresses 240 to 255 hold two column sets of 32 units: unit y of set s in bank (y + 2) mod 4 at address 240 + 8s + (y div 4)
+   * - field MV store
+     - ``fakeram_256x64``
+     - 4
+     - unit (x, y) of the CTU in bank (x mod 2) + 2 (y mod 2) at address 16 (y div 2) + (x div 2)
+   * - field reference store
+     - ``fakeram7_256x32``
+     - 4
+     - as the field MV store
+   * - CP store
+     - ``fakeram7_64x256``
+     - 2
+     - affine CU index of the CTU (0 to 63)
+
+The column sets and the CP stores swap roles at the first CU of each CTU: the set and store that the previous CTU wrote become the left ones, and the others become current.
+
+.. list-table:: field MV word (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0, 31:16
+     - L0 MV x, y (quarter sample)
+   * - 47:32, 63:48
+     - L1 MV x, y
+
+.. list-table:: field reference word (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0, 3:2
+     - L0 and L1 reference index
+   * - 5:4
+     - ``inter_dir`` (0 intra)
+   * - 6
+     - affine
+   * - 12:7
+     - affine CU index in the CTU
+   * - 13
+     - ``sub8``
+   * - 18:14
+     - ``cu_x`` of the CU
+   * - 21:19
+     - ``log2_w`` of the CU
+   * - 22
+     - 6-parameter model
+
+.. list-table:: line store word (128 bits), also used for column-set units
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:0
+     - MV pair, as the field MV word
+   * - 67:64
+     - L0 and L1 reference index
+   * - 69:68
+     - ``inter_dir``
+   * - 70
+     - affine
+   * - 71
+     - 6-parameter model
+   * - 74:72
+     - ``log2_w`` of the CU
+   * - 84:75
+     - first 8-sample column of the CU in the picture
+   * - 90:85
+     - affine CU index in its CTU
+
+.. list-table:: CP store word (256 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 108X + 36k + 17 : 108X + 36k
+     - list X, control point k, x (1/16 sample)
+   * - 108X + 36k + 35 : 108X + 36k + 18
+     - list X, control point k, y
+   * - 220:216, 225:221
+     - ``cu_x``, ``cu_y``
+   * - 228:226, 231:229
+     - ``log2_w``, ``log2_h``
+   * - 232
+     - 6-parameter model
+   * - 234:233
+     - ``inter_dir``
+   * - 236:235, 238:237
+     - L0 and L1 reference index
+
+After a core reset every store is undefined. The availability rules read only what the current picture has written: the field store only for decoded units of the current CTU, the column set only of the left CTU of the same row, the line store only below the first CTU row, and a CP store only at an index that an affine unit of its CTU names.
+
+Candidate lists
+---------------
+
+Neighbour motion
+~~~~~~~~~~~~~~~~
+
+A position's motion is its ``inter_dir``, its reference index for each list, and its MV for each list taken as ``up`` of the stored value. List X of a position is valid when bit X of its ``inter_dir`` is set.
+
+An affine position also gives a model, from the CU that covers it:
+
+* From the field store or a column set, the affine CU index selects the entry of the current CP store (field store) or of the left CP store (column set). The model has the entry's control points, its 6-parameter flag, width 2^``log2_w``, height 2^``log2_h``, and its origin at sample (4 ``cu_x``, 4 ``cu_y``) of the current CTU, less 128 in x for the left CTU.
+* From the line store (y = -1), the entry gives the CU's first column ``c0`` and ``log2_w``, and the last column is ``c1 = c0 + 2^(log2_w - 3) - 1``. The model is a 4-parameter one of width 2^``log2_w`` with control point 0 = ``up`` of the MV of column ``c0`` and control point 1 = ``up`` of the MV of column ``c1``, and its origin at sample (8 ``c0`` - 128 ``ctu_col``, 0) of the current CTU. (The two MVs come from the CU's bottom row and are taken as the bottom corners of the CU, so the origin lies on the CTU's top edge.)
+
+Extrapolation
+~~~~~~~~~~~~~
+
+A model with control points v0, v1, v2, width 2^wn, height 2^hn and origin (xn, yn) gives, for list X:
+
+.. code-block:: text
+
+   dhx = clip18((v1.x - v0.x) << (7 - wn))
+   dhy = clip18((v1.y - v0.y) << (7 - wn))
+   6-parameter:  dvx = clip18((v2.x - v0.x) << (7 - hn))
+                 dvy = clip18((v2.y - v0.y) << (7 - hn))
+   4-parameter:  dvx = clip18(-dhy)
+                 dvy = dhx
+
+   mv(px, py).x = clip18(round7((v0.x << 7) + dhx * (px - xn) + dvx * (py - yn)))
+   mv(px, py).y = clip18(round7((v0.y << 7) + dhy * (px - xn) + dvy * (py - yn)))
+
+The current CU's control points lie at P0 = (4 xc, 4 yc), P1 = (4 xc + W, 4 yc) and P2 = (4 xc, 4 yc + H).
+
+Candidates
+~~~~~~~~~~
+
+A candidate holds a 6-parameter flag, ``inter_dir``, a reference index for each list and three control points for each list. A list that ``inter_dir`` does not name has reference index 0 and control points 0, and control point 2 of a 4-parameter candidate is 0. Two candidates are equal when all these fields are equal.
+
+Affine merge list
+~~~~~~~~~~~~~~~~~
+
+The merge list is built from an empty list by offering candidates in the order below. An offered candidate is appended when the list holds fewer than five entries and no entry equals it. Once all are offered, zero candidates fill the list to five entries without comparison: 4-parameter, reference indices 0, control points 0, and ``inter_dir`` 3 when ``CTRL.bipred_zero`` (sampled at the picture's first CU) is 1, else 1.
+
+1. Inherited left: the first affine position of A0, A1. The candidate takes that position's ``inter_dir``, reference indices and 6-parameter flag (0 for a model from the line store), and for each valid list the control points mv(P0), mv(P1) and, if 6-parameter, mv(P2) of that list's model.
+2. Inherited above: the first affine position of B0, B1, B2, in the same way.
+3. Constructed combinations 1 to 6, from the corners below.
+
+The corners are C0, the first inter position of B2, B3, A2; C1, the first inter position of B1, B0; C2, the first inter position of A1, A0; and C3, the collocated motion of the descriptor (list X valid when its valid bit is set, MV ``up`` of the given one). A corner that has no such position is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - combination
+     - corners
+     - control points (each clipped with ``clip18``)
+     - model
+   * - 1
+     - C0, C1, C2
+     - v0 = C0, v1 = C1, v2 = C2
+     - 6-parameter
+   * - 2
+     - C0, C1, C3
+     - v0 = C0, v1 = C1, v2 = C3 + C0 - C1
+     - 6-parameter
+   * - 3
+     - C0, C2, C3
+     - v0 = C0, v1 = C3 + C0 - C2, v2 = C2
+     - 6-parameter
+   * - 4
+     - C1, C2, C3
+     - v0 = C1 + C2 - C3, v1 = C1, v2 = C2
+     - 6-parameter
+   * - 5
+     - C0, C1
+     - v0 = C0, v1 = C1
+     - 4-parameter
+   * - 6
+     - C0, C2
+     - v0 = C0, v1 as below
+     - 4-parameter
+
+For combination 6, with s = 7 + log2_w - log2_h:
+
+.. code-block:: text
+
+   v1.x = clip18(round7((v0.x << 7) + ((C2.y - v0.y) << s)))
+   v1.y = clip18(round7((v0.y << 7) - ((C2.x - v0.x) << s)))
+
+List X is usable in a combination when no corner of it is missing, each has list X valid, and all have the same list X reference index. The candidate's ``inter_dir`` names the usable lists, with their common reference indices; a combination with no usable list offers nothing.
+
+Affine AMVP lists
+~~~~~~~~~~~~~~~~~
+
+For each list X that the CU's ``inter_dir`` names, a list of two entries is built for the target reference index r = ``ref_idx_lX`` and the CU's own 6-parameter flag. An entry is three control points of list X, control point 2 being 0 for a 4-parameter CU. An offered entry is appended when the list holds fewer than two entries and no entry equals it; zero entries fill the rest. A position qualifies for list X when it is inter, has list X valid, and its list X reference index is r.
+
+1. Inherited left: the first affine position of A0, A1, the same one as for the merge list, when it qualifies; its list X model gives the control points at P0, P1 and P2.
+2. Inherited above: the first affine position of B0, B1, B2, when it qualifies.
+
+Both list types thus read at most two models, one on each side, which keeps the CP store reads within two cycles.
+3. Constructed: D0, the first qualifying position of B2, B3, A2; D1 of B1, B0; D2 of A1, A0. When D0 and D1 are found, and D2 too for a 6-parameter CU, the entry is (D0, D1, D2).
+4. Translational: (D0, D0, D0) when D0 is found, then (D1, D1, D1), then (D2, D2, D2).
+
+Model setup
+-----------
+
+Merge CUs take the candidate at ``merge_idx`` (4 when the index is above 4, which also sets ``ERROR.merge_index``). AMVP CUs take, for each list X that ``inter_dir`` names, the entry at ``amvp_sel_lX`` and add the MVDs: vk = ``clip18(entry_k + 4 * mvd_X_k)`` for control points 0 and 1, and 2 for a 6-parameter CU. The AMVP CU's ``inter_dir`` and reference indices are those of the descriptor.
+
+The model of each valid list is then, with w = ``log2_w`` and h = ``log2_h`` of the current CU:
+
+.. code-block:: text
+
+   dhx = clip18((v1.x - v0.x) << (7 - w))
+   dhy = clip18((v1.y - v0.y) << (7 - w))
+   6-parameter:  dvx = clip18((v2.x - v0.x) << (7 - h))
+                 dvy = clip18((v2.y - v0.y) << (7 - h))
+   4-parameter:  dvx = clip18(-dhy)
+                 dvy = dhx
+
+Every affine CU takes the next affine CU index of its CTU (0 for the first) and writes its CP store entry: the selected control points of each valid list, its position, size, 6-parameter flag, ``inter_dir`` and reference indices.
+
+Field
+-----
+
+The subblock size S is 8 when ``sub8`` is 1, else 4. Subblock (i, j) of the CU has its centre at (xs, ys) = (S i + S/2, S j + S/2) samples from the CU's top left, and for each valid list of an affine CU:
+
+.. code-block:: text
+
+   mv.x = clip18(round7((v0.x << 7) + dhx * xs + dvx * ys))
+   mv.y = clip18(round7((v0.y << 7) + dhy * xs + dvy * ys))
+
+A translational CU gives every subblock ``up`` of its descriptor MVs. Quads are the aligned 2x2 groups of subblocks of the CTU's subblock grid; a CU sends every quad that it overlaps, with the lanes outside it invalid. A CU's quad (``quad_x``, ``quad_y``) holds in lane k the subblock at CTU subblock column 2 ``quad_x`` + (k mod 2) and row 2 ``quad_y`` + (k div 2).
+
+Write-back
+----------
+
+Every CU that the intake does not discard writes its edge units, the units of its right column (x = xc + wu - 1) and of its bottom row (y = yc + hu - 1), into the field store. Interior units are never stored, because every neighbour position of a later CU lies on the right column or bottom row of an earlier one. An edge unit takes ``down`` of the MVs of the subblock that covers it, and the CU's reference indices, ``inter_dir`` (0 for intra), affine flag, affine CU index, ``sub8``, ``cu_x``, ``log2_w`` and 6-parameter flag; a non-affine CU writes 0 for the affine flag, index and 6-parameter flag, and an intra CU writes MVs and reference indices of 0.
+
+A CU whose right column is unit column 31 also writes those units into the current column set, in the line store word layout, with its first column 16 ``ctu_col`` + (xc div 2).
+
+CTU boundaries
+~~~~~~~~~~~~~~
+
+After the last CU of a CTU, the bottom row is copied into the line store, except in the last CTU row of the picture, which nothing reads. Column 16 ``ctu_col`` + i, for each i from 0 to 15 inside the picture, takes unit (2i + 1, 31) of the field store: its MV pair, reference indices, ``inter_dir``, affine flag, 6-parameter flag, ``log2_w``, affine CU index, and first column 16 ``ctu_col`` + (``cu_x`` div 2).
+
+The first CU of the next CTU of the same row, at unit (0, 0), reads position B2 at column 16 ``ctu_col`` - 1, which the copy has just written. It sees that column, and the first column of the affine CU that covers it, as they stood before the copy. The fetch unit holds these two entries in registers, taken from the line store before the copy writes them. No other position of the next CTU reads a column of the previous CTU.
+
+Ordering
+~~~~~~~~
+
+The intake takes CU N+1 only after every store write of CU N has been made: its edge units in the field store and column set, and its CP store entry. After the last CU of a CTU it also waits until the two entries above are held, and before the first CU of a new CTU row until the copy has been written. Field store writes of the next CTU wait until the copy has read row 31. Neighbour reads take priority over queued writes and over the copy.
+
+Schedule
+--------
+
+An affine CU's candidate list is complete at most 18 ``core_clk`` cycles after its transfer on the intake. Cycle 0 ends with the transfer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 1
+     - decode, neighbour positions, availability, bank mapping
+   * - 2 to 4
+     - field store and line store reads, at most three to a bank
+   * - 5 to 6
+     - CP store or line store reads for the inherited candidates
+   * - 7 to 9
+     - extrapolation of the two inherited candidates
+   * - 10 to 11
+     - insertion of the inherited candidates
+   * - 12 to 17
+     - constructed combinations, one a cycle, compared and inserted
+   * - 18
+     - zero fill; the list is complete
+
+The fetch and the builders split this budget at cycle 6: the fetch hands the neighbour motion and the two neighbour models to the builders no later than edge 6, and the builders complete the list no later than edge 18.
+
+Throughput
+----------
+
+The lanes deliver ``LANES`` MV pairs a cycle while ``fo_ready`` is high and the next CU's model is ready when the current CU's last quad leaves. The next CU's model needs its transfer, which waits for the current CU's edge writes, then 18 cycles of list build and a few cycles of setup. The field generator therefore sends a CU's edge quads first, interleaved with interior quads, and holds one model of look-ahead.
+
+.. list-table:: sustained rate with four lanes (derived from the schedule)
+   :header-rows: 1
+
+   * - CUs
+     - beats a CU
+     - cycles from a CU's first beat until the next model is ready
+     - sustained rate
+   * - 64x64 affine, 4x4 subblocks
+     - 64
+     - about 45 (15 edge beats, list build, setup)
+     - 4 pairs a cycle
+   * - 128x128 affine, 4x4 subblocks
+     - 256
+     - about 60
+     - 4 pairs a cycle
+   * - 128x128 affine, 8x8 subblocks
+     - 64
+     - about 57 (31 writes into the busiest bank over 30 beats, held-entry capture, list build, setup)
+     - 4 pairs a cycle
+   * - 64x64 affine, 8x8 subblocks
+     - 16
+     - about 40
+     - about 1.6 pairs a cycle
+
+Smaller CUs are bound by the list build of their successor in the same way. The workload runs of the testbench measure the first three rows; their figures stand in the project's run records.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - uncertainty (setup, hold)
+     - registers
+   * - ``core_clk``
+     - 1176 ps (850 MHz)
+     - port
+     - 35 ps, 8 ps
+     - every unit but the registers and the pass-through
+   * - ``cfg_clk``
+     - 2352 ps
+     - port, generated from ``core_clk`` divided by two
+     - 35 ps, 8 ps, each raised by 20 ps on paths between ``cfg_clk`` and ``core_clk``
+     - AXI4-Lite slave and configuration registers
+   * - ``byp_clk``
+     - 1250 ps (800 MHz)
+     - port, asynchronous
+     - 38 ps, 8 ps
+     - pass-through
+
+The core and register domains exchange data directly, without synchronizers: the core reads ``CTRL`` and ``PIC_SIZE``, and the registers read the status. These paths are timed as one clock with its half-rate copy. The two clock ports reach each placement of the block through separate branches of the SoC tree, so the integration notes bound their skew at 20 ps and the constraints add that skew to the uncertainty between the two clocks in both directions. The pass-through has no path to or from the other domains. The reset inputs are asynchronous and are bounded by a maximum delay to their synchronizers.
+
+The modes are ``func``, with every clock at its period and ``scan_en`` at 0, and ``shift``, with all three clocks at 10 ns and ``scan_en`` at 1.
+
+Scan
+----
+
+Every register but the six reset-synchronizer flops is a scan flop. The 16 chains run from ``scan_in`` to ``scan_out`` on the south edge and never mix clock domains. The clock gates of the lanes and builders take ``scan_en`` as their test enable, so every register is clocked while shifting.
