@@ -1,0 +1,91 @@
+{
+  "top": "amv",
+  "files": [
+    "rtl/amv_pkg.sv",
+    "rtl/amv_reset_sync.sv",
+    "rtl/amv_clock_gate.sv",
+    "rtl/amv_sram_256x128.sv",
+    "rtl/amv_sram_256x64.sv",
+    "rtl/amv_sram_256x32.sv",
+    "rtl/amv_sram_64x256.sv",
+    "rtl/amv_bypass.sv",
+    "rtl/amv.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    },
+    {
+      "port": "byp_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "byp_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "amv_tb",
+    "files": [
+      "model/amv_model_pkg.sv",
+      "tb/amv_tb_pkg.sv",
+      "tb/amv_scoreboard_pkg.sv",
+      "tb/amv_directed_pkg.sv",
+      "tb/amv_axi_master.sv",
+      "tb/amv_bypass_checker.sv",
+      "tb/amv_field_monitor.sv",
+      "tb/amv_intake_driver.sv",
+      "tb/amv_reset_watch.sv",
+      "tb/amv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/amv_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/amv_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_field_pairs_per_1000_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
