@@ -1,0 +1,23 @@
+# kit views, slow corner; LVT first, since the first library sets the units and its Vt gives flops and clock buffers
+ASAP7 ?= $(FLOW_HOME)/platforms/asap7
+SS_LIBERTY = $(foreach vt,L SL,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+               AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+               SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)) \
+             $(foreach macro,$(MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+      $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+      $(foreach macro,$(MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# synthesis
+SYNTH = gatesyn tools/synth.tcl top $(TOP) sdc $(FUNC_SDC) netlist $(SYNTH_NETLIST) stages $(SYNTH_STAGES) \
+          threads $(THREADS) liberty "$(SS_LIBERTY)" lef "$(LEF)" files "$(RTL_FILES)"
+
+# equivalence of a netlist to the RTL: $(call EQUIV,folder,netlist)
+EQUIV = tclsh tools/eqcheck.tcl folder $(1) netlist $(2) stages $(SYNTH_STAGES) top $(TOP) \
+          threads $(THREADS) liberty "$(SS_LIBERTY)" files "$(RTL_FILES)"
+
+# simulation
+SIM = poppy sim
+
+# place and route
+PNR = laypnr -threads 6 -exit
