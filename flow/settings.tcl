@@ -1,0 +1,84 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# floorplan
+set utilization 0.52
+set aspect 0.5
+set core_margin 2.16
+set signal_layers {M2 M7}
+set supply_layers {M8 M9}
+
+# macros
+set macro_sides {
+  line_bank0 north_west R0
+  line_bank1 north_west MY
+  line_bank2 north_east R0
+  line_bank3 north_east MY
+  cp_store0 north R0
+  cp_store1 north MY
+  fmv_bank* south R0
+  fref_bank* south MY
+}
+set macro_halo 1.08
+set edge_strip 10.8
+set channel_depth 2.16
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M6
+set pin_spacing_tracks 2
+set pin_sides {
+  ci_* north M5
+  axi_* north M5
+  core_clk north M5
+  cfg_clk north M5
+  core_rst_n north M5
+  cfg_rst_n north M5
+  fo_* south M5
+  scan_* south M5
+  byp_in_* west M6
+  byp_clk west M6
+  byp_rst_n west M6
+  byp_out_* east M6
+}
+
+# power grid
+set rail_width 0.018
+set rail_strap_width 0.12
+set rail_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 21.6
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set tap_distance 25
+
+# scan
+set scan_chains 16
+set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_flops {*stage1_q* *stage2_q*}
+set scan_en_fanout 24
+
+# placement
+set place_density 0.62
+set bypass_column_width 5.4
+set bypass_column_at {0.25 0.5 0.75}
+set place_seed 1
+set CORNER_ROLE slow
+set utilization_tolerance 0.005
+set placed_utilization_limit 0.70
