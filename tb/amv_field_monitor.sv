@@ -1,0 +1,50 @@
+module amv_field_monitor (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [63:0]  cycle,
+  input  logic         fo_valid,
+  output logic         fo_ready,
+  input  logic [319:0] fo_data
+);
+
+  import amv_tb_pkg::*;
+  import amv_agents_pkg::*;
+  import amv_scoreboard_pkg::*;
+
+  bit waiting = 0;
+  logic [319:0] waiting_data = '0;
+
+  logic quiet;
+  logic settled;
+  logic disturbed;
+
+  amv_reset_watch u_watch (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .quiet    (quiet),
+    .settled  (settled),
+    .disturbed(disturbed)
+  );
+
+  initial
+    fo_ready = 1'b1;
+
+  always @(posedge clk) begin
+    if (settled && $isunknown(fo_valid))
+      fail($sformatf("cycle %0d: fo_valid unknown", cycle));
+    if (quiet && fo_valid === 1'b1)
+      fail($sformatf("cycle %0d: fo_valid high while the core is in reset", cycle));
+
+    if (settled && !quiet) begin
+      if (waiting && !disturbed && (fo_valid !== 1'b1 || fo_data !== waiting_data))
+        fail($sformatf("cycle %0d: beat withdrawn or changed before its transfer", cycle));
+      if (fo_valid === 1'b1 && fo_ready)
+        board.beat(fo_data, cycle);
+    end
+    waiting <= settled && !quiet && fo_valid === 1'b1 && !fo_ready;
+    waiting_data <= fo_data;
+
+    fo_ready <= field.next_ready();
+  end
+
+endmodule
