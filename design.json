@@ -9,6 +9,20 @@
     "rtl/amv_sram_256x32.sv",
     "rtl/amv_sram_64x256.sv",
     "rtl/amv_bypass.sv",
+    "rtl/amv_axi_regs.sv",
+    "rtl/amv_core_status.sv",
+    "rtl/amv_intake.sv",
+    "rtl/amv_fetch.sv",
+    "rtl/amv_gradient.sv",
+    "rtl/amv_inherit.sv",
+    "rtl/amv_construct.sv",
+    "rtl/amv_prune.sv",
+    "rtl/amv_setup.sv",
+    "rtl/amv_builder.sv",
+    "rtl/amv_lane.sv",
+    "rtl/amv_field.sv",
+    "rtl/amv_row_copy.sv",
+    "rtl/amv_writeback.sv",
     "rtl/amv.sv"
   ],
   "inc": [],
@@ -48,22 +62,36 @@
   ],
   "bench": {
     "top": "amv_tb",
+    "timescale": "1ns/1ps",
+    "inc": [],
+    "data": [],
     "files": [
       "model/amv_model_pkg.sv",
       "tb/amv_tb_pkg.sv",
       "tb/amv_scoreboard_pkg.sv",
       "tb/amv_directed_pkg.sv",
-      "tb/amv_axi_master.sv",
-      "tb/amv_bypass_checker.sv",
-      "tb/amv_field_monitor.sv",
-      "tb/amv_intake_driver.sv",
+      "tb/amv_tb_if.sv",
+      "tb/amv_agents_pkg.sv",
+      "tb/amv_tests_pkg.sv",
       "tb/amv_reset_watch.sv",
+      "tb/amv_axi_master.sv",
+      "tb/amv_intake_driver.sv",
+      "tb/amv_field_monitor.sv",
+      "tb/amv_bypass_checker.sv",
       "tb/amv_tb.sv"
     ],
-    "inc": [],
-    "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=workload8",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=axi",
+      "+test=resets",
+      "+test=bypass"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/amv_model_pkg.sv",

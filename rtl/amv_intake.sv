@@ -1,0 +1,252 @@
+module amv_intake
+  import amv_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         ci_valid,
+  output logic         ci_ready,
+  input  logic [191:0] ci_data,
+
+  input  logic         cfg_enable,
+  input  logic         cfg_bipred_zero,
+  input  logic [9:0]   cfg_pic_width,
+  input  logic [9:0]   cfg_pic_height,
+  input  logic         cfg_in_reset,
+
+  input  logic         builders_idle,
+  input  logic         wb_edges_done,
+  input  logic         wb_copy_done,
+  input  logic         list_done,
+
+  output logic         cu_start,
+  output logic [191:0] cu_data,
+  output logic [5:0]   cu_ctu_col,
+  output logic         cu_ctu_parity,
+  output logic         cu_left_ctu,
+  output logic         cu_above_ctu,
+  output logic [4:0]   cu_columns,
+  output logic [4:0]   cu_rows,
+  input  logic         handoff,
+
+  output logic         bipred_zero,
+  output logic [5:0]   ctu_col,
+  output logic         ctu_parity,
+  output logic         last_row,
+  output logic [4:0]   ctu_columns,
+
+  output logic         ev_cu_accepted,
+  output logic         ev_discard,
+  output logic         ev_latency_valid,
+  output logic [7:0]   ev_latency,
+  output logic         front_busy,
+  output logic         wait_first
+);
+
+  logic         in_valid;
+  logic [191:0] in_data;
+  logic         ready;
+  logic         hold;
+  logic         waiting_first;
+  logic [5:0]   ctu_row;
+  logic [5:0]   ctus_per_row;
+  logic [5:0]   next_col;
+  logic         next_wraps;
+  logic         column_nonzero;
+  logic         row_nonzero;
+  logic [4:0]   columns_same;
+  logic [4:0]   columns_next;
+  logic [4:0]   rows_same;
+  logic [5:0]   cu_ctu_row;
+  logic [9:0]   pic_width;
+  logic [9:0]   pic_height;
+  logic [7:0]   latency;
+  logic         latency_affine;
+  logic         accepted;
+  logic         discarded;
+
+  // verilator lint_off UNUSEDSIGNAL
+  header_t offered;
+  // verilator lint_on UNUSEDSIGNAL
+  logic    new_ctu;
+  logic    new_row;
+  logic    discard;
+  logic    take;
+  logic    ready_next;
+
+  assign offered = header_t'(in_data[47:0]);
+  assign new_ctu = offered.first_ctu | offered.first_pic;
+  assign new_row = offered.first_pic | (offered.first_ctu & next_wraps);
+  assign discard = waiting_first & !offered.first_pic;
+
+  // acceptance interlock
+  assign ready_next = in_valid
+                    & !ready
+                    & !hold
+                    & builders_idle
+                    & wb_edges_done
+                    & (!new_row | wb_copy_done)
+                    & (!offered.first_pic | (cfg_enable & !cfg_in_reset));
+
+  // the source holds valid until the transfer, so a cycle with ready high ends in one
+  assign take = ready & in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  assign ci_ready = ready;
+
+  // input register
+  // The sample at the transfer edge still holds the cu just taken, so it is
+  // marked invalid to keep the next decision off it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else if (take) begin
+      in_valid <= 1'b0;
+    end else if (!hold) begin
+      in_valid <= ci_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      in_data <= ci_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else if (take) begin
+      hold <= !discard;
+    end else if (handoff) begin
+      hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && take) begin
+      assert (ci_valid && ci_data == in_data);
+    end
+  end
+
+  assign cu_start = take & !discard;
+  assign cu_data = in_data;
+
+  // ctu of the offered cu
+  always_comb begin
+    cu_ctu_col = ctu_col;
+    cu_ctu_row = ctu_row;
+    if (offered.first_pic) begin
+      cu_ctu_col = '0;
+      cu_ctu_row = '0;
+    end else if (offered.first_ctu) begin
+      cu_ctu_col = next_col;
+      cu_ctu_row = ctu_row + {5'd0, next_wraps};
+    end
+  end
+
+  assign cu_ctu_parity = ctu_parity ^ new_ctu;
+  assign cu_left_ctu = !offered.first_pic & (offered.first_ctu ? !next_wraps : column_nonzero);
+  assign cu_above_ctu = !offered.first_pic & ((offered.first_ctu & next_wraps) | row_nonzero);
+  assign cu_columns = offered.first_ctu ? columns_next : columns_same;
+  assign cu_rows = rows_same;
+
+  // picture and ctu tracking
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_first <= 1'b1;
+      pic_width <= '0;
+      pic_height <= '0;
+      bipred_zero <= 1'b0;
+      ctu_col <= '0;
+      ctu_row <= '0;
+      ctu_parity <= 1'b0;
+    end else if (cu_start) begin
+      ctu_col <= cu_ctu_col;
+      ctu_row <= cu_ctu_row;
+      ctu_parity <= cu_ctu_parity;
+      if (offered.first_pic) begin
+        waiting_first <= 1'b0;
+        pic_width <= cfg_pic_width;
+        pic_height <= cfg_pic_height;
+        bipred_zero <= cfg_bipred_zero;
+      end
+    end
+  end
+
+  // derived limits settle within three cycles of a take, and the next take comes nine or more edges later
+  function automatic logic [4:0] clamp(input logic [9:0] count);
+    clamp = (count > 10'd17) ? 5'd17 : count[4:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctus_per_row <= '0;
+      next_col <= '0;
+      next_wraps <= 1'b0;
+      column_nonzero <= 1'b0;
+      row_nonzero <= 1'b0;
+      columns_same <= '0;
+      columns_next <= '0;
+      rows_same <= '0;
+      ctu_columns <= '0;
+      last_row <= 1'b0;
+    end else begin
+      ctus_per_row <= 6'((pic_width + 10'd15) >> 4);
+      next_wraps <= (ctu_col + 6'd1 == ctus_per_row);
+      next_col <= (ctu_col + 6'd1 == ctus_per_row) ? 6'd0 : ctu_col + 6'd1;
+      column_nonzero <= (ctu_col != 6'd0);
+      row_nonzero <= (ctu_row != 6'd0);
+      columns_same <= clamp(pic_width - {ctu_col, 4'd0});
+      columns_next <= clamp(pic_width - {next_col, 4'd0});
+      rows_same <= clamp(pic_height - {ctu_row, 4'd0});
+      ctu_columns <= (columns_same > 5'd16) ? 5'd16 : columns_same;
+      last_row <= (rows_same <= 5'd16);
+    end
+  end
+
+  // list latency
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latency <= '0;
+      latency_affine <= 1'b0;
+    end else if (take) begin
+      latency <= '0;
+      latency_affine <= (offered.kind == KIND_MERGE || offered.kind == KIND_AMVP) & !discard;
+    end else begin
+      if (latency != 8'hff) begin
+        latency <= latency + 8'd1;
+      end
+      if (list_done) begin
+        latency_affine <= 1'b0;
+      end
+    end
+  end
+
+  assign ev_latency_valid = list_done & latency_affine;
+  assign ev_latency = latency;
+
+  // status events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+      discarded <= 1'b0;
+    end else begin
+      accepted <= take;
+      discarded <= take & discard;
+    end
+  end
+
+  assign ev_cu_accepted = accepted;
+  assign ev_discard = discarded;
+  assign front_busy = hold;
+  assign wait_first = waiting_first;
+
+endmodule
