@@ -82,3 +82,8 @@ The architecture was reviewed before design work began, from the requirements an
      - moderate
      - The integration notes bound the port-to-port skew at 20 ps, and the constraints add it to the uncertainty between the two clocks in both directions.
      - sign-off timing in ``func`` at every corner
+   * - 15
+     - A CU's right column and bottom row always have an odd coordinate, so with unit (x, y) in bank (x mod 2) + 2 (y mod 2) nothing is ever written to or read from bank 0 of the field stores, and synthesis removed both macros (found at the first synthesis, 12 macros instead of 14).
+     - serious
+     - Units with both coordinates odd go to bank 3 or bank 0 by the parity of (x div 2 + y div 2). The change was reviewed on its own: the three positions with both coordinates odd (A1, B1, B2) of one CU of 16x16 or more still fall in one bank, so the fetch keeps its three read cycles; banks 0 and 3 use half their words.
+     - the synthesis cell report (14 macros); ``random`` and ``workload`` runs; the bottom-row copy in every run that crosses a CTU

@@ -151,7 +151,7 @@ Each store is a single-port SRAM macro behind a wrapper. A read returns its word
    * - field MV store
      - ``fakeram_256x64``
      - 4
-     - unit (x, y) of the CTU in bank (x mod 2) + 2 (y mod 2) at address 16 (y div 2) + (x div 2)
+     - unit (x, y) of the CTU at address 16 (y div 2) + (x div 2), in bank 1 when x is odd and y even, bank 2 when x is even and y odd, and, when both are odd, bank 3 if (x div 2 + y div 2) is even and bank 0 if it is odd
    * - field reference store
      - ``fakeram7_256x32``
      - 4
@@ -160,6 +160,8 @@ Each store is a single-port SRAM macro behind a wrapper. A read returns its word
      - ``fakeram7_64x256``
      - 2
      - affine CU index of the CTU (0 to 63)
+
+Every CU starts on an 8-sample boundary, so each unit of a CU's right column or bottom row has an odd coordinate, and a unit with both coordinates even is never written or read. The field-store map therefore spreads the units with both coordinates odd over banks 0 and 3. An aligned quad holds one unit of each kind, so a 4x4-mode beat writes each bank at most once, and the bottom-row copy reads banks 0 and 3 in turn. Banks 0 and 3 use half of their addresses each.
 
 The column sets and the CP stores swap roles at the first CU of each CTU: the set and store that the previous CTU wrote become the left ones, and the others become current.
 
@@ -405,10 +407,10 @@ An affine CU's candidate list is complete at most 18 ``core_clk`` cycles after i
      - field store and line store reads, at most three to a bank
    * - 5 to 6
      - CP store or line store reads for the inherited candidates
-   * - 7 to 9
-     - extrapolation of the two inherited candidates
+   * - 7 to 10
+     - extrapolation of the two inherited candidates in one pipelined datapath, left in cycles 7 to 9 and above in cycles 8 to 10
    * - 10 to 11
-     - insertion of the inherited candidates
+     - insertion of the inherited candidates, each in the cycle after its extrapolation ends
    * - 12 to 17
      - constructed combinations, one a cycle, compared and inserted
    * - 18
@@ -438,7 +440,7 @@ The lanes deliver ``LANES`` MV pairs a cycle while ``fo_ready`` is high and the 
      - 4 pairs a cycle
    * - 128x128 affine, 8x8 subblocks
      - 64
-     - about 57 (31 writes into the busiest bank over 30 beats, held-entry capture, list build, setup)
+     - about 57 (16 writes into the busiest bank, held-entry capture, list build, setup)
      - 4 pairs a cycle
    * - 64x64 affine, 8x8 subblocks
      - 16
