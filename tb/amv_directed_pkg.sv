@@ -245,6 +245,81 @@ package amv_directed_pkg;
       cu.merge_idx = 6;
       return picture;
     endfunction
+
+    // AMVP cu of both lists with MVDs of its own, so that its motion differs from every other one's
+    function amv_cu distinct(amv_picture picture, int col, int row, int x, int y, int log2_w, int log2_h, int tag);
+      amv_cu cu = add(picture, col, row, x, y, log2_w, log2_h, KIND_AMVP);
+      cu.inter_dir = 3;
+      cu.ref_idx[0] = 0;
+      cu.ref_idx[1] = 0;
+      cu.amvp_sel[0] = 0;
+      cu.amvp_sel[1] = 0;
+      cu.six_param = tag % 2;
+      for (int list = 0; list < 2; list++)
+        for (int k = 0; k < 3; k++)
+          for (int c = 0; c < 2; c++)
+            cu.mvd[list][k][c] = (list == c ? 1 : -1) * (37 * tag + 11 * k + 5 * c + 3 * list + 20);
+      return cu;
+    endfunction
+
+    // One ctu column, so that every ctu starts a row and waits for the copy of the one above. The
+    // first cu of each row is taken as soon as the copy allows and reads its above neighbours from
+    // the copied columns, column 15 (the last one written) whenever it is 128 wide. The bottom cu of
+    // each row has motion of its own, so that a column read before the copy gives other motion.
+    function amv_picture single_column(int index);
+      int widths [8] = '{7, 6, 7, 5, 4, 7, 6, 7};
+      amv_picture picture = start(index, 16, 128, 1'b0);
+      amv_cu cu;
+
+      for (int row = 0; row < 8; row++) begin
+        int log2_w = widths[row];
+
+        // top half: the first cu, then binary splits to its right, or one cu for the whole ctu
+        if (row == 5 || row == 7) begin
+          cu = distinct(picture, 0, row, 0, 0, 7, 7, row);
+        end
+        else begin
+          cu = add(picture, 0, row, 0, 0, log2_w, 6, row % 2 == 0 ? KIND_MERGE : KIND_AMVP);
+          for (int x = 1 << log2_w; x < 128; x *= 2)
+            void'(add(picture, 0, row, x, 0, $clog2(x), 6, KIND_TRANS));
+          void'(distinct(picture, 0, row, 0, 64, 7, 6, row));
+        end
+        if (row == 0)
+          continue;
+
+        // the inherited above candidate comes from the line store
+        cu.probe(POSITION_B1, FROM_LINE, 1'b1);
+        if (cu.kind == KIND_MERGE) begin
+          cu.merge_idx = 0;
+        end
+        else begin
+          cu.inter_dir = 3;
+          cu.ref_idx[0] = 0;
+          cu.ref_idx[1] = 0;
+          cu.amvp_sel[0] = 0;
+          cu.amvp_sel[1] = 0;
+        end
+      end
+      return picture;
+    endfunction
+
+    // One ctu column 16 samples wide, so that each copy has two columns, one from each field bank.
+    // Every ctu ends with two 16x16 translational cus of the same shape, so that the wait after the
+    // last one can be set against the wait after the one before it.
+    function amv_picture narrow_column(int index);
+      amv_picture picture = start(index, 2, 64, 1'b1);
+      amv_cu cu;
+
+      for (int row = 0; row < 4; row++) begin
+        cu = distinct(picture, 0, row, 0, 0, 4, 6, row);
+        if (row > 0)
+          cu.probe(POSITION_B1, FROM_LINE, 1'b0);
+        void'(distinct(picture, 0, row, 0, 64, 4, 5, row + 4));
+        void'(add(picture, 0, row, 0, 96, 4, 4, KIND_TRANS));
+        void'(add(picture, 0, row, 0, 112, 4, 4, KIND_TRANS));
+      end
+      return picture;
+    endfunction
   endclass
 
 endpackage

@@ -33,6 +33,7 @@ package amv_scoreboard_pkg;
     longint last_beat_cycle;
     longint first_beat_of [$];
     longint taken_of [$];
+    longint take_cycles [$];
 
     function new();
       model = new();
@@ -90,6 +91,7 @@ package amv_scoreboard_pkg;
         fail($sformatf("stimulus: cu %0d (%s): %s", taken, cu.describe(), fault_name(model.faults[i].code)));
 
       check_probes(cu);
+      take_cycles.push_back(cycle);
       if (taken == show_cu) begin
         $display("cu %0d (%s), descriptor 0x%048h", taken, cu.describe(), data);
         model.show();

@@ -220,6 +220,7 @@ package amv_tests_pkg;
     task automatic run_directed();
       amv_directed directed = new(random);
       amv_picture pictures [$];
+      int first_taken [$];
 
       intake.gap_percent = 0;
       bypass.valid_percent = 30;
@@ -229,14 +230,19 @@ package amv_tests_pkg;
       pictures.push_back(directed.directions(3, 1'b0));
       pictures.push_back(directed.directions(4, 1'b1));
       pictures.push_back(directed.limits(5));
+      pictures.push_back(directed.single_column(6));
+      pictures.push_back(directed.narrow_column(7));
 
+      // fo_ready held high for the ctu columns, whose waits are timed
       foreach (pictures[i]) begin
-        field.ready_mode = (i % 2 == 0) ? 0 : 1;
+        field.ready_mode = (i % 2 == 1 && i < 6) ? 1 : 0;
+        first_taken.push_back(board.taken);
         run_picture(pictures[i]);
         drain();
         check_core_registers($sformatf("directed picture %0d", i));
       end
       check_latency("directed pictures", 1'b0);
+      check_copy_wait(pictures[7], first_taken[7]);
 
       for (int kind = KIND_MERGE; kind <= KIND_AMVP; kind++)
         for (int direction = 1; direction <= 3; direction++) begin
@@ -252,6 +258,30 @@ package amv_tests_pkg;
       $display("field MVs at the 18-bit limits: %0d", board.clipped);
       if (board.clipped == 0)
         fail("directed pictures reach no field MV at the 18-bit limits");
+    endtask
+
+    // At each new ctu row the intake waits for the bottom-row copy. The wait after the last cu of a
+    // ctu, less the wait after the cu of the same shape before it, is the copy and the capture of the
+    // held entries, which for two columns must stay within copy_wait_limit cycles.
+    task automatic check_copy_wait(amv_picture picture, int first_taken);
+      int copy_wait_limit = 8;
+      int longest = 0;
+
+      if (board.take_cycles.size() < first_taken + picture.cus.size()) begin
+        fail("copy wait: not every cu of the narrow picture was taken");
+        return;
+      end
+      for (int i = 2; i < picture.cus.size(); i++)
+        if (picture.cus[i].first_ctu) begin
+          longint within_ctu = board.take_cycles[first_taken + i - 1] - board.take_cycles[first_taken + i - 2];
+          longint across = board.take_cycles[first_taken + i] - board.take_cycles[first_taken + i - 1];
+          if (across - within_ctu > longest)
+            longest = int'(across - within_ctu);
+        end
+      $display("longest wait for the copy of two columns: %0d cycles", longest);
+      if (longest > copy_wait_limit)
+        fail($sformatf("the copy of two columns holds the next ctu row for %0d cycles, more than %0d", longest,
+                       copy_wait_limit));
     endtask
 
     // register map, responses and requests that meet on one register
