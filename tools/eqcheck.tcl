@@ -18,13 +18,19 @@ exec gatesyn ref --top $top {*}$options --remove-port scan_out --findings $folde
   --threads $threads -o $folder/in/ref.v {*}$files >@ stdout 2>@ stderr
 
 # findings that an x of the reference rests on
+set open_values 0
 set channel [open $folder/in/ref.found]
 foreach line [split [read $channel] "\n"] {
   if {[lindex $line 0] in {x z undriven full_case parallel_case}} {
     puts stderr "reference: $line"
+    incr open_values
   }
 }
 close $channel
+
+# An x of the RTL (unique case, an index past an end) is a free choice for synthesis,
+# so the check takes it as any value that serves. Without such findings it stays free.
+set golden_x [expr {$open_values ? "dont_care" : "free"}]
 
 # netlist copy with scan_out turned into an inner wire
 set channel [open $netlist]
@@ -50,14 +56,14 @@ puts $channel "verilog_design1_top: '$top'"
 puts $channel "verilog_design2_top: '$top'"
 puts $channel "liberty_files: \[[join [lmap lib $liberty {string cat ' $lib '}] {, }]\]"
 puts $channel "mode: replace"
-puts $channel "golden_x: free"
+puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
 puts $channel "clock: \[core_clk, cfg_clk, byp_clk\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
 puts $channel "hints: \['in/stages'\]"
 puts $channel "threads: $threads"
-puts $channel "budget_wall_s: 1800"
+puts $channel "budget_wall_s: 600"
 puts $channel "report_json: report.json"
 puts $channel "log_file: eqcheck.log"
 close $channel
