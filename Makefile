@@ -36,15 +36,19 @@ test:
 	$(MAKE) early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 # synthesis
 synth: $(SYNTH_NETLIST)
 
+# A source saved while synthesis runs would leave a netlist that make takes for current,
+# so the run fails if the sources changed under it.
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_STAGES)
 	mkdir -p $(SYNTH_DIR)
+	sha256sum $(RTL_FILES) > $(SYNTH_DIR)/sources.sha256
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	sha256sum --quiet -c $(SYNTH_DIR)/sources.sha256 || { echo "RTL changed during synthesis, run it again"; rm -rf $@ $(SYNTH_STAGES); exit 1; }
 
 # equivalence with the RTL
 equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
