@@ -484,3 +484,68 @@ Scan
 ----
 
 Every register but the six reset-synchronizer flops is a scan flop. The 16 chains run from ``scan_in`` to ``scan_out`` on the south edge and never mix clock domains. The clock gates of the lanes and builders take ``scan_en`` as their test enable, so every register is clocked while shifting.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The block is a rectangle twice as wide as it is high, its long side running west to east. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 52%; the core is then 2:1 and the die adds a 2.16 um margin on every side. The floorplan stage computes the outline from the netlist that it reads, so the figures below move with the RTL until the outline is frozen.
+
+.. list-table:: outline at the first placement of the full netlist (run ``p1`` in the run records)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cell area
+     - 7,826 um2 (56,091 cells)
+   * - macro area
+     - 12,944 um2 (14 macros)
+   * - core
+     - 282.42 x 141.21 um
+   * - die
+     - 286.74 x 145.53 um
+
+Macros
+~~~~~~
+
+Every macro has its pins on one vertical edge, on M4, so the macros stand as back-to-back pairs, the left one unmirrored with its pins west and the right one mirrored (MY) with its pins east. Each pin edge faces open logic that joins the rest of the core without crossing a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - reason
+   * - line store banks 0 and 1, banks 2 and 3
+     - north-west and north-east corners, one logic strip at the die edge and one inside
+     - read by the neighbour fetch and written by the copy and the column sets
+   * - CP stores 0 and 1
+     - north centre
+     - between the intake and the builders that read them
+   * - field MV and reference banks 0 to 3, one pair each
+     - along the south edge, the field output pins between them
+     - beside the lanes and the write-back that write them
+
+Halos keep cells off the macro edges, and soft blockages at the inner ends of the pairs keep the placer from crowding the channel mouths.
+
+Pins and pass-through
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow Peppermint-AMV interface, in bit order. The pass-through enters on the west edge and leaves on the east edge on M6, and its three register stages are held in placement regions near a quarter, a half and three quarters of the width, so that each of the four wire segments is about 70 um.
+
+Power
+~~~~~
+
+M1 and M2 carry the cell rails. Narrow M5 straps take the rails up to a mesh of M8 (horizontal) and M9 (vertical) straps, which also joins the macros' supply pins by via stacks. Signals use M1 to M7. The static drop is judged with the supply fed at the bumps that the integration notes give.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north centre and is built as a trunk from the die centre on M6 and M7, above the leaf buffers; leaf nets run below M6. The SRAM clock pins are taken from the tree ahead of the register leaves, so the SRAMs are clocked before the flops that drive them, which gives their inputs hold margin without hold buffers. The skew figure counts the SRAM clock pins, so their lead and the spread of the flops together stay within 80 ps. ``cfg_clk`` has a small tree in the control region, balanced to ``core_clk``; ``byp_clk`` enters on the west edge and is balanced across the three stage columns.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The slow corner is SS at 0.63 V and 100 C. Cell delays there carry a late derate of 1.05 x 1.06 (on-chip variation and ageing) and 0.95 early; nets carry 5% both ways. Hold is also checked at FF with capture-clock cells derated 1.05 x 1.04 late. The SRAM macros have only a typical timing view, so they carry 10% each way on top. A ``core_clk`` path has 1,176 ps less 35 ps of uncertainty, the capture flop's set-up time and the derated clock-to-output, which leaves about 1,000 ps of derated logic, or about 25 to 30 cells. The two critical datapaths are the compare-and-insert cycle of the pruner (a registered candidate of 223 bits compared with all five entries, then the insertion) and the lane multiplies, which take two pipeline stages. Maximum transition is 90 ps on data and 60 ps on clocks.
