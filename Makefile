@@ -1,4 +1,5 @@
 SHELL = /bin/bash
+.DEFAULT_GOAL := test
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
 
@@ -19,6 +20,7 @@ SYNTH_STAGES = $(SYNTH_DIR)/stages
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # placed design, as the flow leaves it
 PLACED_DEF ?= build/flow/8_detail.def

@@ -1,0 +1,86 @@
+SIM_CHECKS_DIR = build/checks
+MACRO_MODELS = $(foreach macro,$(MACROS),model/$(macro).sv)
+CLOCK_GATE_MODEL = model/ICGx4_ASAP7_75t_L.sv
+
+.PHONY: sim-checks sim-checks-bad check-scan check-scan-final check-scan-bad check-reset-x check-reset-x-bad
+
+# the routed netlist's chains and the RTL's ports after reset, each run whatever the other gives
+sim-checks:
+	status=0; \
+	$(MAKE) check-scan-final || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	exit $$status
+
+sim-checks-bad: check-scan-bad check-reset-x-bad
+
+# scan shift through every chain of a stitched netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/8_detail.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.rpt
+CELL_LIBERTY = $(filter $(ASAP7)/lib/NLDM/asap7sc7p5t_%,$(SS_LIBERTY))
+CELL_MODELS = $(SIM_CHECKS_DIR)/cells.v
+
+# cell models from the kit's Liberty, which gives no clock gate
+$(CELL_MODELS): tools/tools.mk
+	mkdir -p $(SIM_CHECKS_DIR)
+	TMPDIR=/tmp yosys -q -l $(SIM_CHECKS_DIR)/cells.log -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@"
+
+# All clocks run together, then each alone, so that a chain that mixes domains also
+# fails. A run shifts for twice the longest reported chain, so that a chain up to
+# that long is still measured.
+SCAN_CLOCKS = all core_clk cfg_clk byp_clk
+SCAN_RUN = $(SIM_CHECKS_DIR)/scan_$(basename $(notdir $(SCAN_NETLIST)))
+
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(SCAN_RUN)
+	python3 scripts/netlist_models.py $(SCAN_NETLIST) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --clock-gate $(CLOCK_GATE_MODEL) --out $(SCAN_RUN)/added_cells.v
+	printf '%s\n' $(CELL_MODELS) $(SCAN_RUN)/added_cells.v $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(SCAN_NETLIST) \
+	  tb/amv_scan_tb.sv > $(SCAN_RUN)/files.f
+	status=0; \
+	cycles=$$(awk '$$1 == "chain" && $$4 > longest {longest = $$4} END {print 2 * longest + 64}' $(SCAN_CHAINS)); \
+	for clock in $(SCAN_CLOCKS); do \
+	  rm -f $(SCAN_RUN)/trace_$$clock.txt; \
+	  $(call SIM_NETLIST,amv_scan_tb,$(SCAN_RUN)/files.f,+cycles=$$cycles +clock=$$clock +trace=$(SCAN_RUN)/trace_$$clock.txt) \
+	    > $(SCAN_RUN)/sim_$$clock.log 2>&1 \
+	    || { tail -20 $(SCAN_RUN)/sim_$$clock.log; echo "scan shift simulation of $(SCAN_NETLIST) failed"; exit 1; }; \
+	  python3 scripts/check_scan_shift.py $(SCAN_RUN)/trace_$$clock.txt --chains $(SCAN_CHAINS) --clock $$clock \
+	    --netlist $(SCAN_NETLIST) --summary $(SCAN_RUN)/summary_$$clock.txt || status=1; \
+	done; \
+	exit $$status
+
+check-scan-final:
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
+
+# a stand-in netlist with a broken chain of each kind
+check-scan-bad:
+	mkdir -p $(SIM_CHECKS_DIR)
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=tests/cases/scan_bad.v SCAN_CHAINS=tests/cases/scan_bad.rpt \
+	  > $(SIM_CHECKS_DIR)/scan_bad.log 2>&1; \
+	  status=$$?; cat $(SIM_CHECKS_DIR)/scan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "expected the scan shift check to fail"; exit 1; fi
+	while read -r line; do grep -qF -- "$$line" $(SIM_CHECKS_DIR)/scan_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
+	  < tests/cases/scan_bad.expected
+	@echo "the scan shift check fails on the bad netlist as expected"
+
+# control ports of the RTL known in every cycle after each reset, from x at power-up
+RESET_X_DIR = $(SIM_CHECKS_DIR)/reset_x
+RESET_X_DESIGN ?= $(RTL_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)
+
+check-reset-x: $(RESET_X_DESIGN) tb/amv_reset_x_tb.sv
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(RESET_X_DESIGN) tb/amv_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	$(call SIM_RTL,amv_reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/sim.log 2>&1; \
+	  status=$$?; grep -E '^traffic|unknown|RESET X CHECK| is [01xz]+ in ' $(RESET_X_DIR)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET X CHECK PASS' $(RESET_X_DIR)/sim.log; then \
+	    tail -5 $(RESET_X_DIR)/sim.log; echo "reset x check failed, see $(RESET_X_DIR)/sim.log"; exit 1; fi
+
+# a stand-in block with four reset faults
+check-reset-x-bad:
+	mkdir -p $(SIM_CHECKS_DIR)
+	$(MAKE) --no-print-directory check-reset-x RESET_X_DESIGN=tests/cases/reset_x_bad.sv \
+	  RESET_X_DIR=$(SIM_CHECKS_DIR)/reset_x_bad > $(SIM_CHECKS_DIR)/reset_x_bad.log 2>&1; \
+	  status=$$?; cat $(SIM_CHECKS_DIR)/reset_x_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "expected the reset x check to fail"; exit 1; fi
+	while read -r line; do grep -qF -- "$$line" $(SIM_CHECKS_DIR)/reset_x_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
+	  < tests/cases/reset_x_bad.expected
+	@echo "the reset x check fails on the bad block as expected"
