@@ -394,19 +394,21 @@ The intake takes CU N+1 only after every store write of CU N has been made: its 
 Schedule
 --------
 
-An affine CU's candidate list is complete at most 18 ``core_clk`` cycles after its transfer on the intake. Cycle 0 ends with the transfer edge.
+An affine CU's candidate list is complete at most 18 ``core_clk`` cycles after its transfer on the intake. Cycle 0 is the cycle in which ``ci_ready`` is high; it ends with the transfer edge (edge 0), and cycle n ends with edge n.
 
 .. list-table::
    :header-rows: 1
 
    * - cycles
      - step
-   * - 1
-     - decode, neighbour positions, availability, bank mapping
-   * - 2 to 4
-     - field store and line store reads, at most three to a bank
-   * - 5 to 6
-     - CP store or line store reads for the inherited candidates
+   * - 0
+     - decode, neighbour positions, availability, sources, bank mapping, from the input register that holds the offered descriptor
+   * - 1 to 3
+     - field store and line store reads in three fixed slots (A0 and A1; B0 and B1; A2, B2 and B3), at most three reads to a bank
+   * - 3 and 5
+     - CP store read for the inherited-left model (cycle 3); CP store or line store read for the inherited-above model (cycle 5)
+   * - 6
+     - hand-over to the builders at edge 6
    * - 7 to 10
      - extrapolation of the two inherited candidates in one pipelined datapath, left in cycles 7 to 9 and above in cycles 8 to 10
    * - 10 to 11
@@ -414,7 +416,7 @@ An affine CU's candidate list is complete at most 18 ``core_clk`` cycles after i
    * - 12 to 17
      - constructed combinations, one a cycle, compared and inserted
    * - 18
-     - zero fill; the list is complete
+     - zero fill; the list is complete at edge 18
 
 The fetch and the builders split this budget at cycle 6: the fetch hands the neighbour motion and the two neighbour models to the builders no later than edge 6, and the builders complete the list no later than edge 18.
 

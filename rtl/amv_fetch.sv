@@ -169,14 +169,19 @@ module amv_fetch
   logic [4:0]       rows_right;
   logic [4:0]       rows_right_inner;
 
-  assign rows_left = decoded[xl];
+  logic [15:0][4:0] decoded_shifted;
+
+  // left column looked up by xc8, which saves the decrement
+  assign decoded_shifted = {decoded[14:0], 5'd0};
+  assign rows_left = decoded_shifted[xc8];
   assign rows_own = decoded[xc8];
   assign rows_right = decoded[xr[3:0]];
   assign rows_right_inner = decoded[xr1];
 
+  // updated one cycle after the take from the held descriptor, before any later read
   always_ff @(posedge clk) begin
     for (int column = 0; column < 16; column++) begin
-      if (cu_start) begin
+      if (phase[1]) begin
         if (5'(column) >= {1'b0, xc8} && 5'(column) < xr) begin
           decoded[column] <= yb;
         end else if (new_ctu) begin
@@ -385,14 +390,14 @@ module amv_fetch
     end
   end
 
-  function automatic nbr_model_t model_from_cp(input logic [232:0] word, input logic left_set, input logic [5:0] direction);
+  function automatic nbr_model_t model_from_cp(input logic [232:0] word, input logic from_left, input logic [5:0] direction);
     model_from_cp = '0;
     model_from_cp.valid = 1'b1;
     {model_from_cp.inter_dir, model_from_cp.ref_l1, model_from_cp.ref_l0} = direction;
     model_from_cp.six_param = word[232];
     model_from_cp.log2_w = word[228:226];
     model_from_cp.log2_h = word[231:229];
-    model_from_cp.origin_x = {{3{left_set}}, word[220:216], 2'b00};
+    model_from_cp.origin_x = {{3{from_left}}, word[220:216], 2'b00};
     model_from_cp.origin_y = {3'b000, word[225:221], 2'b00};
     for (int list = 0; list < 2; list++) begin
       for (int k = 0; k < 3; k++) begin
