@@ -19,5 +19,10 @@ EQUIV = tclsh tools/eqcheck.tcl folder $(1) netlist $(2) stages $(SYNTH_STAGES) 
 # simulation
 SIM = poppy sim
 
+# four-state runs of the project's own checks: $(call SIM_RTL,top,file list,plusargs)
+# and $(call SIM_NETLIST,top,file list,plusargs), a netlist without its timing paths
+SIM_RTL = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1 --top $(1) -f $(2) $(3)
+SIM_NETLIST = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1 -nospecify --top $(1) -f $(2) $(3)
+
 # place and route
 PNR = laypnr -threads 6 -exit
