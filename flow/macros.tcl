@@ -64,7 +64,10 @@ proc place_pair {west east x y} {
   lassign [macro_size $west] w h
   set x [snap_x $x]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0 -exact
-  set x [snap_x [expr {$x + $w}]]
+  # The obstructions of the pair are wide metal on M1 to M4, which must stand
+  # 72 nm apart; abutted on the site grid they came 20 to 68 nm apart. The
+  # second macro goes on the 1 nm grid, since its pins need no site.
+  set x [expr {ceil(($x + $w + 0.072) * 1000 - 1e-6) / 1000.0}]
   place_macro -macro_name [$east getName] -location [list $x $y] -orientation MY -exact
   return [expr {$x + [lindex [macro_size $east] 0]}]
 }

@@ -15,8 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and mesh
 # An M8 strap covers rails of both nets, which therefore cannot stack straight up
-# to M9. Narrow M5 straps take the rails to the M8 straps instead. V6 cuts in the
-# M5 to M8 stacks need the wider pitch to meet the kit's via spacing.
+# to M9. Narrow M5 straps take the rails to the M8 straps instead. The stacks from
+# M5 to M8 keep to a few rows of cuts, since their M6 landing may be at most
+# 0.64 um tall.
 lassign $supply_layers mesh_horizontal mesh_vertical
 set half_pitch [expr {$mesh_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins $mesh_vertical
@@ -26,11 +27,14 @@ add_pdn_stripe -grid core -layer M5 -width $rail_strap_width -spacing [expr {$ra
   -pitch $rail_strap_pitch -offset [expr {$rail_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer $mesh_horizontal -width $mesh_width -spacing [expr {$half_pitch - $mesh_width}] \
   -pitch $mesh_pitch -offset [expr {$half_pitch / 2}]
-add_pdn_stripe -grid core -layer $mesh_vertical -width $mesh_width -spacing [expr {$half_pitch - $mesh_width}] \
-  -pitch $mesh_pitch -offset [expr {$half_pitch / 2}]
+# The supply is fed from 16 um bumps on a 40 um grid, VDD and VSS alternating.
+# M9 straps of both nets are close enough that every bump covers one of its own.
+set bump_half_pitch [expr {$bump_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer $mesh_vertical -width $mesh_width -spacing [expr {$bump_half_pitch - $mesh_width}] \
+  -pitch $bump_strap_pitch -offset [expr {$bump_half_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers [list $mesh_horizontal $mesh_vertical] -cut_pitch 0.114
 
 # macros
@@ -40,7 +44,7 @@ add_pdn_connect -grid core -layers [list $mesh_horizontal $mesh_vertical] -cut_p
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers [list M5 $mesh_horizontal] -cut_pitch {0.34 0.08} -max_rows $stack_rows
 
 file delete $build/pdn_failed_vias.rpt
 pdngen -failed_via_report $build/pdn_failed_vias.rpt

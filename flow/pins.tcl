@@ -134,9 +134,26 @@ spread [concat [ports ci_valid] [ports ci_ready] [ports ci_data*]] [list $west_s
 spread {core_clk cfg_clk core_rst_n cfg_rst_n} [list [list [expr {$centre - 2.0}] [expr {$centre + 2.0}]]] $pin_layer_vertical north
 spread [ports axi_*] [list $east_stretch] $pin_layer_vertical north
 
-# south: field output and scan between the field store pairs
-spread [concat [ports fo_valid] [ports fo_ready] [ports fo_data*] [ports scan_en] [ports scan_in*] [ports scan_out*]] \
-  [free_stretches south] $pin_layer_vertical south
+# south: field output between the field store pairs, scan ports spread among it
+# The chains are cut into slices west to east and take their ports in bit order,
+# so each scan_in and scan_out pair stands over its own slice.
+set field [concat [ports fo_valid] [ports fo_ready] [ports fo_data*]]
+set scan {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  if {$index == $scan_chains / 2} {
+    lappend scan scan_en
+  }
+  lappend scan "scan_in\[$index\]" "scan_out\[$index\]"
+}
+set south {}
+set taken 0
+for {set index 0} {$index < [llength $scan]} {incr index} {
+  set until [expr {round(($index + 0.5) * [llength $field] / [llength $scan])}]
+  lappend south {*}[lrange $field $taken [expr {$until - 1}]] [lindex $scan $index]
+  set taken $until
+}
+lappend south {*}[lrange $field $taken end]
+spread $south [free_stretches south] $pin_layer_vertical south
 
 # west and east: pass-through on M6 over the full height, its clock in the middle
 set data [concat [ports byp_in_valid] [ports byp_in_data*]]

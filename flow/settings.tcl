@@ -11,8 +11,15 @@ foreach vt {LVT SLVT} {
     lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+  }
+}
 foreach master $macro_masters {
   lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -61,9 +68,11 @@ set pin_sides {
 # power grid
 set rail_width 0.018
 set rail_strap_width 0.12
-set rail_strap_pitch 10.8
+set rail_strap_pitch 2.16
 set mesh_width 1.6
 set mesh_pitch 21.6
+set bump_strap_pitch 10.8
+set stack_rows 5
 set macro_strap_width 0.12
 set macro_strap_pitch 2.16
 set tap_distance 25
@@ -82,3 +91,28 @@ set place_seed 1
 set CORNER_ROLE slow
 set utilization_tolerance 0.005
 set placed_utilization_limit 0.70
+
+# clock tree
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
+set clock_trunk_layers {M6 M7}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_slew 48
+set clock_max_skew 45
+set macro_clock_chain {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_levels_ahead 3
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 20
+
+# timing repair
+set hold_margin 10
+set setup_margin 0
+
+# routing
+set eco_rounds 2
+set filler_cells {}
+foreach vt {L SL} {
+  foreach master {FILLERxp5 FILLER} {
+    lappend filler_cells ${master}_ASAP7_75t_$vt
+  }
+}
