@@ -2,7 +2,8 @@ FLOW_DIR = build/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_SETTINGS = flow/settings.tcl
-FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC))
+FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  FLOW_SHIFT_SDC=$(abspath constraints/amv_shift.sdc)
 OPENROAD = openroad -threads 6 -exit
 
 # $(call flow_stage,script,log)
@@ -71,3 +72,140 @@ check-floorplan-bad:
 	while read -r line; do grep -qF -- "$$line" $(FLOW_DIR)/check_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
 	  < tests/cases/floorplan_bad.expected
 	@echo "the floorplan check fails on the bad layout as expected"
+
+# clock trees, repair and routing
+.PHONY: cts repair groute route eco final gds views clock-image
+
+cts: $(FLOW_DIR)/9_cts.odb
+repair: $(FLOW_DIR)/10_repair.odb
+groute: $(FLOW_DIR)/11_groute.odb
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+eco final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/9_cts.odb: flow/cts.tcl $(FLOW_DIR)/8_detail.odb $(FLOW_SDC)
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/10_repair.odb: flow/repair.tcl flow/repair_shift.tcl $(FLOW_DIR)/9_cts.odb constraints/amv_shift.sdc
+	$(call flow_stage,repair)
+	$(call flow_stage,repair_shift)
+
+$(FLOW_DIR)/11_groute.odb: flow/groute.tcl $(FLOW_DIR)/10_repair.odb
+	$(call flow_stage,groute)
+
+$(FLOW_DIR)/12_route.odb: flow/route.tcl $(FLOW_DIR)/11_groute.odb
+	$(call flow_stage,route)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/eco.tcl $(FLOW_DIR)/12_route.odb
+	$(call flow_stage,eco)
+
+# the routed design with the kit's cell layouts, by the open layout tool
+$(FLOW_DIR)/final.gds: flow/stream.py $(FLOW_DIR)/final.def
+	python3 flow/stream.py --def $(FLOW_DIR)/final.def --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	  > $(FLOW_DIR)/stream.log 2>&1 || { tail -30 $(FLOW_DIR)/stream.log; exit 1; }
+
+# hand-off views
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow typical fast
+VIEW_SDC = $(VIEWS_DIR)/no_drivers/amv_func.sdc
+
+views: $(VIEWS_DIR)/amv.gds $(VIEWS_DIR)/amv.lef $(VIEWS_DIR)/amv.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/amv_$(corner).lib $(VIEWS_DIR)/amv_$(corner).spef) \
+  $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl
+
+$(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl: $(VIEWS_DIR)/%: constraints/%
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEW_SDC): $(FUNC_SDC) constraints/long_life.tcl
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $@
+	cp constraints/long_life.tcl $(dir $@)
+
+$(VIEWS_DIR)/amv.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/amv_%.lib $(VIEWS_DIR)/amv_%.spef: flow/views.tcl $(FLOW_DIR)/final.odb $(VIEW_SDC)
+	mkdir -p $(VIEWS_DIR)
+	FLOW_BUILD=$(abspath $(FLOW_DIR)) VIEWS=$(abspath $(VIEWS_DIR)) CORNER=$* VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/amv.lef $(VIEWS_DIR)/amv.v: $(VIEWS_DIR)/amv_slow.lib
+
+# the project's own checks of the routed design, beside the sign-off command
+CHECK_DIR = $(FLOW_DIR)/checks
+FINAL_DEF = $(FLOW_DIR)/final.def
+CHECK_LEF = $(foreach lef,$(LEF),--lef $(lef))
+CLOCK_CORNERS = slow typical fast
+CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(mode)_$(corner).rpt))
+CLOCK_PORTS = core_clk cfg_clk byp_clk
+
+# targets of the specification
+MAX_CLOCK_SLEW_PS = 60
+MAX_CORE_SKEW_PS = 80
+MAX_INSERTION = core_clk=350 cfg_clk=420
+MAX_SLVT_SHARE = 0.25
+MAX_HOLD_BUFFER_SHARE = 0.10
+MAX_UTILIZATION = 0.70
+HOLD_BUFFER_NAMES = ^hold[0-9]
+
+CHECK_CLOCK_TREE = python3 scripts/check_clock_tree.py --max-slew $(MAX_CLOCK_SLEW_PS) --max-skew $(MAX_CORE_SKEW_PS) \
+  $(foreach entry,$(MAX_INSERTION),--max-insertion $(entry))
+CHECK_CELLS = python3 scripts/check_cells.py $(CHECK_LEF) --max-slvt-share $(MAX_SLVT_SHARE) \
+  --max-hold-share $(MAX_HOLD_BUFFER_SHARE) --max-utilization $(MAX_UTILIZATION) --hold-pattern '$(HOLD_BUFFER_NAMES)'
+CHECK_CLOCK_LAYERS = python3 scripts/check_clock_layers.py $(CHECK_LEF) $(foreach port,$(CLOCK_PORTS),--clock $(port)) \
+  --layers $(subst $(space),$(comma),$(CLOCK_TRUNK_LAYERS))
+space := $(subst ,, )
+comma := ,
+CLOCK_TRUNK_LAYERS = M6 M7
+
+.PHONY: signoff-scripts check-clock-tree check-cells check-clock-layers signoff-scripts-bad
+
+signoff-scripts:
+	status=0; \
+	$(MAKE) check-clock-tree || status=1; \
+	$(MAKE) check-cells || status=1; \
+	$(MAKE) check-clock-layers || status=1; \
+	exit $$status
+
+check-clock-tree: $(CLOCK_REPORTS)
+	$(CHECK_CLOCK_TREE) --summary $(CHECK_DIR)/clock_tree.txt $(CLOCK_REPORTS)
+
+check-cells: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_CELLS) --summary $(CHECK_DIR)/cells.txt $(FINAL_DEF)
+
+check-clock-layers: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_CLOCK_LAYERS) --report $(CHECK_DIR)/clock_layers.txt $(FINAL_DEF)
+
+# slews, skew and insertion delay on extracted wires, one session a mode and corner
+$(CHECK_DIR)/clock_func_%.rpt: scripts/clock_tree.tcl $(FINAL_DEF) $(FUNC_SDC)
+	mkdir -p $(CHECK_DIR)
+	DESIGN=$(FINAL_DEF) SDC=$(FUNC_SDC) CORNER=$* MODE=func REPORT=$@ $(PNR) scripts/clock_tree.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -30 $(@:.rpt=.log); exit 1; }
+
+$(CHECK_DIR)/clock_shift_%.rpt: scripts/clock_tree.tcl $(FINAL_DEF) constraints/amv_shift.sdc
+	mkdir -p $(CHECK_DIR)
+	DESIGN=$(FINAL_DEF) SDC=constraints/amv_shift.sdc CORNER=$* MODE=shift REPORT=$@ $(PNR) scripts/clock_tree.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -30 $(@:.rpt=.log); exit 1; }
+
+# each check on a small input that breaks its rules must fail with each message
+# $(call expect_failure,command,expected messages)
+expect_failure = $(1) > $(CHECK_DIR)/bad.log 2>&1; status=$$?; cat $(CHECK_DIR)/bad.log; \
+  if [ $$status -ne 1 ]; then echo "expected the check to fail with 1, got $$status"; exit 1; fi; \
+  while read -r line; do grep -qF -- "$$line" $(CHECK_DIR)/bad.log || { echo "missing failure: $$line"; exit 1; }; done < $(2)
+
+signoff-scripts-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_CLOCK_TREE) tests/cases/clock_tree_bad.rpt,tests/cases/clock_tree_bad.expected)
+	$(call expect_failure,$(CHECK_CELLS) tests/cases/cells_bad.def,tests/cases/cells_bad.expected)
+	$(call expect_failure,$(CHECK_CLOCK_LAYERS) tests/cases/clock_layers_bad.def,tests/cases/clock_layers_bad.expected)
+	@echo "each check fails on its bad input as expected"
+
+# picture of the routed block
+route-image: $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/routed.png: flow/image_routed.tcl $(FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_DIR)) $(OPENROAD) -no_splash flow/image_routed.tcl > $(FLOW_DIR)/image_routed.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/image_routed.log; exit 1; }

@@ -1,0 +1,107 @@
+source [file dirname [info script]]/settings.tcl
+set build $::env(FLOW_BUILD)
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build/12_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+set block [ord::get_db_block]
+lassign $signal_layers bottom top
+
+# pins and places of every signal net, to find what a round touched
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# extracted wires reach the timer through a SPEF file
+proc extract {} {
+  global platform_dir build
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
+}
+
+proc violations {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  unset_case_analysis [get_ports scan_en]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: setup %.1f ps, hold %.1f ps, slew and load misses %d" $setup $hold $limits]
+  return [expr {$setup < 0 || $hold < 0 || $limits > 0}]
+}
+
+extract
+report_worst_slack -max
+report_worst_slack -min
+
+# rounds of repair on extracted wires
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {![violations]} {
+    break
+  }
+  set before [net_shapes]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+
+  # scan_en is under case analysis in both modes, which hides its slews
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+
+  repair_timing -setup -setup_margin $setup_margin
+  set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $dont_use_cells
+  detailed_placement
+
+  # wires of nets whose pins changed or moved are routed again
+  set after [net_shapes]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: round $round touched $touched nets"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/eco_drc.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  extract
+}
+violations
+check_placement -verbose
+check_antennas
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $filler_cells $build/final.v
