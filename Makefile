@@ -27,7 +27,7 @@ PLACED_DEF ?= build/flow/8_detail.def
 PLACED_NETLIST ?= build/flow/8_detail.v
 
 # place and check-floorplan come from the flow's make include
-.PHONY: test bench synth equiv equiv-synth early signoff clean
+.PHONY: test bench synth equiv equiv-synth early signoff handoff clean
 
 test:
 	$(MAKE) bench
@@ -36,9 +36,10 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -65,10 +66,14 @@ equiv-synth: $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# whole sign-off from a clean build
+# whole sign-off from a clean build, then the project's own checks of what the command does not measure
 signoff: clean
-	$(MAKE) -B synth route
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) -B synth
+	$(MAKE) route views
+	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) signoff-scripts sim-checks || status=1; exit $$status
+
+# hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC
+handoff: views
 
 clean:
 	rm -rf build/synth build/equiv build/signoff
