@@ -69,4 +69,4 @@ Power
 
 Signals use M1 to M7. The block's supply mesh is on M8 (horizontal) and M9 (vertical), with narrow M5 straps that connect the cell rails to the mesh. The SoC connects to the M9 straps. The static drop inside the block is signed off with the supply fed at the bump positions below, and the SoC's own grid drop comes on top of it.
 
-Bumps of 16 x 16 um lie on a 40 um grid over the block, VDD and VSS alternating in a checkerboard, with the first VDD bump centred at (20, 20) um from the block's lower-left corner. The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle; these are estimates, since the macros have only abstract views.
+Bumps of 16 x 16 um lie on a 40 um grid over the block, VDD and VSS alternating in a checkerboard, with the first VDD bump centred at (20, 20) um from the block's lower-left corner. The rows at y = 20, 60 and 100 um lie on the block (the row at 140 um would overhang its 145.5 um height), which gives 11 VDD and 10 VSS bumps. The static drop with these bumps is not yet within the 2% limit (Peppermint-AMV run records, run r2). The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle; these are estimates, since the macros have only abstract views.

@@ -547,6 +547,38 @@ Clock trees
 
 ``core_clk`` enters at the north centre and is built as a trunk from the die centre on M6 and M7, above the leaf buffers; leaf nets run below M6. The SRAM clock pins are taken from the tree ahead of the register leaves, so the SRAMs are clocked before the flops that drive them, which gives their inputs hold margin without hold buffers. The skew figure counts the SRAM clock pins, so their lead and the spread of the flops together stay within 80 ps. ``cfg_clk`` has a small tree in the control region, balanced to ``core_clk``; ``byp_clk`` enters on the west edge and is balanced across the three stage columns.
 
+Physical targets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup and hold, ``func`` and ``shift``, SS and FF, long-life set-up
+     - met
+   * - ``core_clk`` skew, SRAM clock pins counted
+     - 80 ps
+   * - insertion delay
+     - 350 ps ``core_clk``, 420 ps ``cfg_clk``
+   * - clock slew at every tree pin, SS
+     - 60 ps
+   * - data slew, SS
+     - 90 ps
+   * - SLVT cells
+     - 25% of cells
+   * - hold buffers
+     - 10% of cell area
+   * - static IR drop
+     - 2% of the supply on each rail
+   * - clock wire above the leaf buffers
+     - M6 and M7 only
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test.
+
 Timing budget
 ~~~~~~~~~~~~~
 

@@ -56,6 +56,46 @@ Each run that decided something has a record below. Timing is at the slow corner
      - not run
      - 80,066
      - 10,979 um2
+   * - ``r0``
+     - work tree after 2a1e807
+     - routed, ECO
+     - not read (see r0 and r1 below)
+     - 
+     - 
+     - 0
+     - 10 router (macro pairs)
+     - 
+     - 
+   * - ``r1``
+     - work tree after 2a1e807
+     - routed, ECO
+     - +64.6 ps (flow extraction)
+     - 0
+     - +10.7 ps (flow extraction)
+     - 0
+     - 0 router, 249 deck markers
+     - 89,242
+     - 11,844 um2
+   * - ``r2``
+     - work tree after 91390d3
+     - routed, ECO
+     - +53.6 ps (flow extraction)
+     - 0
+     - +10.2 ps (flow extraction)
+     - 0
+     - 0 router, 234 deck markers
+     - 92,000
+     - 11,889 um2
+   * - ``r3``
+     - work tree after 91390d3
+     - routed, ECO
+     - +27.1 ps (flow extraction)
+     - 0
+     - +10.4 ps (flow extraction)
+     - 0
+     - 0 router, 174 deck markers
+     - 92,447
+     - 11,936 um2
 
 d1 to d3: power grid on a development netlist
 ---------------------------------------------
@@ -75,3 +115,215 @@ The floorplan stage sized the core from the measured cell area of 7,826 um2 and 
 .. image:: p2_layout.png
 
 .. image:: p2_congestion.png
+
+p1: cell area growth in placement
+---------------------------------
+
+The placed design of the first full-size netlist had 40% more cell area than synthesis (10,996 um2 against 7,826 um2, 79,775 cells against 56,069). The area was counted by kind at each saved stage of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - buffers and inverters (um2)
+     - flops (um2)
+     - other logic (um2)
+     - taps (um2)
+     - total (um2)
+   * - synthesis
+     - 701
+     - 3,002
+     - 4,121
+     - 0
+     - 7,826
+   * - scan flops swapped, taps
+     - 701
+     - 3,751
+     - 4,121
+     - 155
+     - 8,731
+   * - global placement
+     - 2,827
+     - 3,753
+     - 3,984
+     - 155
+     - 10,721
+   * - repair after placement
+     - 2,917 (and 118 of scan_en tree)
+     - 3,811
+     - 3,980 (and 12 of ties)
+     - 155
+     - 10,996
+
+The scan flops (``SDFH`` for ``DFFHQN``) add 9.6% and the taps 2%. The rest, 22,500 buffers and inverters or 25% of the synthesized area, comes from the buffering and sizing inside timing-driven global placement (``GPL-0107``: 1,699 um2 at an overflow of 0.30 and 241 um2 at 0.18).
+
+A second run kept the netlist unchanged through global placement (no buffering kept from the placer's repair passes) and barred the cells that the platform bars (``*xp*``, ``*x1p*``). The repair after placement then found 8,173 nets over the 90 ps slew limit and 74 setup misses (worst -217 ps, at the line store address pins), inserted 13,460 buffers for the slews and 11,333 for timing, and ended at 11,075 um2 with +3 ps of setup slack. The growth is therefore set by the 90 ps data slew limit at the slow corner with the ageing derate and by the paths into the SRAMs, and not by the placer. Synthesis does not buffer for that slew limit, so it reaches layout as buffers.
+
+The placement stages also use ``INVxp33`` (6,816 cells) and ``HB1xp67`` (3,300 cells) as buffers, which the platform bars. The stages from the clock tree on bar them.
+
+c1 and c2: SRAM clock pins ahead of the register leaves
+-------------------------------------------------------
+
+The tree builder is run without the SRAM clock pins, which are joined to the register tree afterwards so that each SRAM is clocked before the flops that drive it. Two ways of joining them were built and measured at the slow corner on placement estimates (``scripts/clock_tree.tcl``, functional mode).
+
+In the first, one ``BUFx6f`` per SRAM hung on the net two levels above the nearest leaf buffer and stood at that net's tap, up to 76 um from the SRAM clock pin. The long wire into the 25 fF clock pin made slow edges, and the SRAMs were clocked after the flops instead of before them::
+
+   FAIL func/slow: slew 223.0 ps at u_line_bank0.u_macro/clk (macro, core_clk) over 60 ps
+   clock_skew_ps func/slow core_clk 75.6 (earliest u_cp_store1.u_macro/clk, registers 248.7 to 265.4, macros 232.0 to 307.7)
+
+In the second, each SRAM takes a chain of two ``BUFx12f`` from the net three levels above the nearest leaf buffer, the first at that net's tap and the second beside the SRAM clock pin. The trunk sees no long wire, the pin sees a short one, and the chain is one stage shorter than the register path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - joining
+     - largest clock slew (ps)
+     - SRAM arrival (ps)
+     - register arrival (ps)
+     - core_clk skew (ps)
+   * - one buffer at the tap
+     - 223.0
+     - 232.0 to 307.7
+     - 248.7 to 265.4
+     - 75.6
+   * - chain of two, one level higher
+     - 55.6
+     - 195.6 to 230.6
+     - 248.9 to 269.3
+     - 73.7
+
+On the routed and extracted design the chain gives SRAM arrivals of 210.8 to 236.0 ps against 255.5 to 278.2 ps at the registers, a core_clk skew of 67.5 ps and a largest clock slew of 52.5 ps at the slow corner. The SRAM lead varies with the length of the chain's wire (10 to 120 um), so it is 20 to 45 ps rather than one fixed stage, and the skew has 12.5 ps left against its 80 ps target.
+
+r0: spacing between the SRAM pairs
+----------------------------------
+
+The first detailed route of the block left ten violations, all between the two macros of a back-to-back pair::
+
+   violation type: Metal Spacing
+        srcs: inst:u_line_bank0.u_macro inst:u_line_bank1.u_macro
+        bbox = (29.6800, 58.3200) - (29.7000, 142.3200) on Layer M4
+
+The floorplan put the second macro of each pair on the next site after the first, which left gaps of 20 to 68 nm between their obstructions on M1 to M4. These obstructions are wide metal, and the technology LEF asks 72 nm beside wide metal (``SPACINGTABLE``, width above 25 nm). One more site (gaps of 54 to 108 nm) still left the CP store pair at 68 nm and broke the floorplan check's pairing, which takes macros under 0.1 um apart as a pair. The second macro now stands exactly 72 nm from the first, on the 1 nm grid, since its pins need no site. The next route had no violation, and the floorplan check passed.
+
+r0 and r1: extracted wires in the ECO rounds
+--------------------------------------------
+
+The first ECO stage extracted the routed design and read setup +116.2 ps and hold -21.8 ps before its round, where global routing of the same run had read +36.8 ps and +10.0 ps. The extraction had not reached the timer: the router's extraction keeps its result until a SPEF file is written and read back, and the stage timed the design with no wire load at all. The stage, the clock tree measurements and the hand-off views now write the SPEF and read it back after each extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run
+     - setup before the round (ps)
+     - hold before the round (ps)
+     - setup after (ps)
+     - hold after (ps)
+     - nets rerouted
+   * - extraction not read
+     - 116.2
+     - -21.8
+     - 52.2
+     - 9.8
+     - 24,501
+   * - extraction read through SPEF
+     - 64.6
+     - -0.3
+     - 64.6
+     - 10.7
+     - 4,728
+
+Setup is read at the slow corner and hold at the fast corner, with the flow's own extraction. The first row rests on no wire load and is kept only to show the fault. The sign-off run extracts again with its own rules.
+
+r1: supply bumps and the M9 straps
+----------------------------------
+
+The static drop is judged with the supply fed at the bumps of the integration notes: 16 um bumps on a 40 um grid, VDD and VSS alternating, the first VDD bump centred at (20, 20) um. The block is 145.5 um tall, so the bump row at y = 140 um overhangs it and three rows of seven bumps remain (11 VDD, 10 VSS). The feed points are written by ``scripts/bump_sources.py`` from the routed DEF, five along each M9 strap of the bump's net that lies wholly under the bump.
+
+With the first grid (M9 pairs every 21.6 um) the VSS bump at (60, 20) um covers no VSS strap at all, and the script stops there::
+
+   the VSS bump at (60.0, 20.0) covers no M9 strap of its net
+
+The M9 straps were therefore set 10.8 um apart for each net, which puts at least one strap of each net under every 16 um bump.
+
+The first sign-off run with these feed points (109.7 mW, of which 88.1 mW in the SRAMs, at the typical corner) read::
+
+   fail drop/VDD: 4.6727 % (at most 2), 32.7 mV at load_slew51198 (122.013, 2.43)
+   fail drop/VSS: 6.2419 % (at most 2), 43.7 mV at u_fref_bank3.u_macro (257.708, 22.944)
+
+The drop at the cell pins right under the bumps was already 5 mV (VDD) and 17 mV (VSS) on average, so most of it lies between M8 and the cell rails rather than in the spread over M9. The rails reach M8 only through M5 straps every 10.8 um, against 2.16 um in the platform's own grid, and the worst pins sit in the bottom band below the first bump row (18.6 mV mean on VDD below y = 10 um, against 7.8 to 11 mV between the rows).
+
+r1 and r2: first sign-off of the routed block
+---------------------------------------------
+
+r1 is the first layout that routed clean, and the whole sign-off ran on it (57 minutes). It failed in six checks: ``structure`` (RTL, since listed in the sign-off configuration), ``ir`` (above), ``drc``, ``slack``, ``electrical`` and ``record`` (no recorded row yet). Timing in the functional mode passed at all three corners (setup +73.0 ps at SS, hold +11.6 ps at FF), the clock checks passed (port skew 10.7 ps on ``core_clk`` at SS against 58.8 ps), and routing had no violation, open or short. The other misses were::
+
+   fail hold/shift/SS: -0.07489 ns (at least 0), scan_in[9] to u_writeback.u_row_copy.buffer[1][97]$_DFFE_PP_/SI; 14 of 21834 endpoints miss
+   fail slew/func/SS: 164 pins over; worst load_slew51098/A 0.2538 ns (at most 0.09), u_intake.in_valid$_DFFE_PP_/SE 0.2517 ns
+   fail port_buffers: 188 ports meet logic with no buffer or pad between
+   fail rule/M4.S.2: 144 of 'Min. horizontal spacing between M4 : 40nm' at (236.78, 39.42)
+   fail rule/M4.W.5: 8 of 'Min. horizontal width of M4 : 44nm' at (120.65, 9.08)
+   fail rule/M6.W.2: 97 of 'Max. vertical width of M6 : 640nm' at (237.06, 46.76)
+
+The flow repaired hold in the functional mode only, where the scan inputs have no hold check, so the paths from ``scan_in`` to the first flop of a chain were never padded. A second repair session now reads the shift constraints and repairs hold there. ``scan_en`` is under case analysis in both modes, so no repair saw the slews of its tree. The repair and ECO stages now free it for one ``repair_design``. The ports had no buffers of their own, and the repair stage now puts one on every input and output. The M6 markers are the landings of the M5 to M8 via stacks, 1.6 um tall under the M8 straps, and the stacks now keep to five rows of cuts. The same run set the M5 straps 2.16 um apart, as in the platform's grid, against the drop between M8 and the rails.
+
+r2 reran the stages from the floorplan with these changes, and the sign-off ran ``slack``, ``electrical``, ``drc`` and ``ir`` on it. Every slack item passed, shift hold included, and ``port_buffers`` passed. The M6 markers were gone. The ``scan_en`` slews fell to 146 pins over at SS (worst 187 ps at ``load_slew54214/A``), because the repair stage mended the tree but the routed wires and the ECO rounds did not see it again. The M4 markers stand at the pin edges of the field store SRAMs (x = 50.1, 120.7, 166.2 and 236.8 um) and grew to 192 and 42: the router's M4 access wires to the SRAM pins keep the technology LEF's 24 nm, while the deck asks 40 nm end to end and 44 nm of width. The clock slew at the inputs of the SRAM chains rose to 61.4 ps at SS (the project's clock check), on the trunk net that feeds six chains.
+
+In r2 the drop fell to 4.07% on VDD but rose to 6.77% on VSS, and both worst points are now at the field reference SRAMs on the south edge::
+
+   fail drop/VDD: 4.0683 % (at most 2), 28.5 mV at u_fref_bank1.u_macro (116.498, 23.328)
+   fail drop/VSS: 6.7656 % (at most 2), 47.4 mV at u_fref_bank3.u_macro (257.708, 22.944)
+
+The SRAMs draw 88 of the 110 mW (the budgets of the specification as estimates), and each reaches M8 only through the M5 straps of its own grid. The five-row limit on the stacks, which the M6 rule needs, also cut the cuts from those straps to M8, so the SRAM supply is now the narrow part. Closer M8 straps over the SRAMs (more stacks rather than taller ones) are the next step and have not been run.
+
+r3: SRAM chain and scan enable after routing
+--------------------------------------------
+
+The chains now start with a ``BUFx8`` (0.8 fF of input) in place of a ``BUFx12f`` (2.3 fF), so the six chains on one trunk net load it by 5 fF rather than 14 fF, and the ECO rounds repair the ``scan_en`` tree with case analysis lifted. Sizing the trunk driver up instead (in a run between r2 and r3) had left the slew at 62.4 ps, because the loaded net was not the one whose driver grew. The ECO found 122 slew misses on the ``scan_en`` tree and left one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (project's checks, extracted, slow corner)
+     - r1
+     - r2
+     - r3
+   * - largest clock slew
+     - 52.5 ps
+     - 61.4 ps
+     - 60.3 ps
+   * - core_clk skew
+     - 67.5 ps
+     - 68.9 ps
+     - 54.4 ps
+   * - core_clk insertion delay (latest)
+     - 307.3 ps
+     - 294.9 ps
+     - 286.8 ps
+   * - cfg_clk insertion delay (latest)
+     - 297.8 ps
+     - 271.5 ps
+     - 273.1 ps
+   * - SLVT share of cells
+     - 2.6%
+     - 2.7%
+     - 2.3%
+   * - hold buffers, share of cell area
+     - 6.0%
+     - 7.2%
+     - 7.0%
+   * - utilization
+     - 62.5%
+     - 62.7%
+     - 62.8%
+   * - trunk clock nets over the pin-access allowance below M6
+     - 1
+     - 1
+     - 1
+
+The one clock pin over 60 ps in r3 is the input of a chain's second buffer, at 60.3 ps. The trunk net over the allowance is the net from the inherited builder's clock gate to its first buffer (``clknet_0__011695_``), with 8.7 um of wire on M4 and M5 for its six pins.
+
+The sign-off ran ``slack``, ``electrical`` and ``drc`` on r3. All 36 slack items and all 13 electrical items passed: setup +42.4 ps at SS in the functional mode, hold +10.5 ps at FF in the functional mode and +1.4 ps at FF in shift (``scan_in[0]`` to its first flop), no slew, load or port-buffer miss. The deck still finds the M4 markers at the field store SRAM pins, 166 of ``M4.S.2`` and 8 of ``M4.W.5`` in the 87 windows that it samples. ``ir`` was not run on r3, whose grid is r2's. The deck markers, the drop and the one clock pin at 60.3 ps remain open.
+
+The routed block of run r3, signal wiring on M1 to M7 with the supply mesh hidden, drawn by flow/image_routed.tcl:
+
+.. image:: r3_routed.png
