@@ -78,11 +78,15 @@ output_ns = [0.0, 0.940]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# The specification gives each SRAM 5 mW (256x128, 64x256) or 3 mW (256x64, 256x32)
+# every cycle. The sign-off command adds macro_mw to the power of the SRAM's Liberty
+# model, whose clock pin alone draws 1.345 pJ an edge, 2.29 mW at 850 MHz, so
+# macro_mw is the remainder. The models' data-pin power comes on top of the total.
 [power]
-macro_mw.fakeram_256x128 = 5.0
-macro_mw.fakeram7_64x256 = 5.0
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeram_256x128 = 2.7
+macro_mw.fakeram7_64x256 = 2.7
+macro_mw.fakeram_256x64 = 0.7
+macro_mw.fakeram7_256x32 = 0.7
 
 [routing]
 top_layer = "M7"
@@ -103,3 +107,14 @@ min = 12940
 [[goal]]
 figure = "bench_field_pairs_8x8_per_1000_cycles"
 min = 3800
+
+# outline fixed at RTL freeze: 286.74 x 145.53 um die, 2:1 core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41730
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
