@@ -2,16 +2,17 @@ SIM_CHECKS_DIR = build/checks
 MACRO_MODELS = $(foreach macro,$(MACROS),model/$(macro).sv)
 CLOCK_GATE_MODEL = model/ICGx4_ASAP7_75t_L.sv
 
-.PHONY: sim-checks sim-checks-bad check-scan check-scan-final check-scan-bad check-reset-x check-reset-x-bad
+.PHONY: sim-checks sim-checks-bad check-scan check-scan-final check-scan-bad check-reset-x check-reset-x-bad check-x-sites x-checks-bad
 
 # the routed netlist's chains and the RTL's ports after reset, each run whatever the other gives
 sim-checks:
 	status=0; \
 	$(MAKE) check-scan-final || status=1; \
 	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-x-sites || status=1; \
 	exit $$status
 
-sim-checks-bad: check-scan-bad check-reset-x-bad
+sim-checks-bad: check-scan-bad check-reset-x-bad x-checks-bad
 
 # scan shift through every chain of a stitched netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/8_detail.v
@@ -84,3 +85,53 @@ check-reset-x-bad:
 	while read -r line; do grep -qF -- "$$line" $(SIM_CHECKS_DIR)/reset_x_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
 	  < tests/cases/reset_x_bad.expected
 	@echo "the reset x check fails on the bad block as expected"
+
+# The bench with checkers bound to the RTL's x sites, in every run of design.json. The
+# sign-off bench may not reach inside the design, so the checkers stay out of its file list.
+# A run fails on a violation, and the target also fails if a site is used in no run.
+X_SITES_DIR ?= $(SIM_CHECKS_DIR)/x_sites
+X_SITES_DESIGN ?= $(RTL_FILES)
+X_SITES_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+X_SITES_EXTRA ?=
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+check-x-sites: $(X_SITES_DESIGN) $(BENCH_FILES) tb/amv_x_checks.sv
+	mkdir -p $(X_SITES_DIR)
+	rm -f $(X_SITES_DIR)/*.log
+	printf '%s\n' $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(X_SITES_DESIGN) $(BENCH_FILES) tb/amv_x_checks.sv \
+	  > $(X_SITES_DIR)/files.f
+	status=0; \
+	for run in $(X_SITES_RUNS); do \
+	  name=$$(echo $$run | tr -d '+'); log=$(X_SITES_DIR)/$$name.log; \
+	  $(call SIM_RTL,amv_tb,$(X_SITES_DIR)/files.f,$$(echo $$run | tr ',' ' ') $(X_SITES_EXTRA)) > $$log 2>&1 \
+	    || { echo "$$name: the simulator failed"; status=1; }; \
+	  grep -qx 'BENCH PASS' $$log || { echo "$$name: no BENCH PASS"; status=1; }; \
+	  grep 'x site' $$log; \
+	  grep '^X SITE' $$log | sed "s/^/$$name: /"; \
+	  [ $$(grep -c '^X SITE .*: [0-9]* uses, 0 violations' $$log) -eq 6 ] \
+	    || { echo "$$name: a site has violations or no summary"; status=1; }; \
+	done; \
+	cat $(X_SITES_DIR)/*.log | sed -n 's/^X SITE \(.*\): \([0-9]*\) uses, .*/\1|\2/p' \
+	  | awk -F'|' '!($$1 in uses) {sites++} {uses[$$1] += $$2} \
+	               END {for (site in uses) if (uses[site] == 0) {print "never used: " site; bad = 1} \
+	                    if (sites != 6) {print "expected 6 sites, found " sites + 0; bad = 1} exit bad}' || status=1; \
+	exit $$status
+
+# The same on a copy of the RTL with a mutant at each site. The mutated last pool slot stops
+# the pool once used, and only the random run reaches it, so two runs are needed.
+X_SITES_BAD_DIR = $(SIM_CHECKS_DIR)/x_sites_bad
+X_SITES_PATCH ?= tests/cases/x_sites_bad.patch
+
+x-checks-bad:
+	rm -rf $(X_SITES_BAD_DIR)
+	mkdir -p $(X_SITES_BAD_DIR)
+	cp -r rtl $(X_SITES_BAD_DIR)/rtl
+	patch -d $(X_SITES_BAD_DIR) -p1 --quiet < $(X_SITES_PATCH)
+	$(MAKE) --no-print-directory check-x-sites X_SITES_DIR=$(X_SITES_BAD_DIR)/runs \
+	  X_SITES_DESIGN="$(addprefix $(X_SITES_BAD_DIR)/,$(RTL_FILES))" X_SITES_RUNS="+test=directed +test=random,+seed=1" \
+	  X_SITES_EXTRA=+failure_limit=100000 > $(X_SITES_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E 'x site|X SITE|never used' $(X_SITES_BAD_DIR)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "expected the x-site check to fail"; exit 1; fi
+	while read -r line; do grep -qF -- "$$line" $(X_SITES_BAD_DIR)/check.log || { echo "missing failure: $$line"; exit 1; }; done \
+	  < tests/cases/x_sites_bad.expected
+	@echo "the x-site check fails on the mutated RTL as expected"
