@@ -20,7 +20,9 @@ SYNTH_STAGES = $(SYNTH_DIR)/stages
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # placed design, as the flow leaves it
 PLACED_DEF ?= build/flow/8_detail.def
@@ -72,8 +74,8 @@ signoff: clean
 	$(MAKE) route views
 	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) signoff-scripts sim-checks || status=1; exit $$status
 
-# hand-off views: GDS, LEF, Liberty and SPEF a corner, netlist, SDC
-handoff: views
+# hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
+handoff: views pin-orders-check handoff-reports
 
 clean:
 	rm -rf build/synth build/equiv build/signoff

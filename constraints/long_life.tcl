@@ -1,4 +1,13 @@
-# corner role: SIGNOFF_ROLE in sign-off, CORNER_ROLE in synthesis and the flow
+# Long-life set-up, sourced by each SDC of the block. The corner is slow, typical
+# or fast, taken from SIGNOFF_ROLE in sign-off or from CORNER_ROLE in synthesis,
+# the flow and the hand-off, as a global Tcl variable or in the environment. It is
+# left in role for the SDC that sources this file.
+#   cell and net delays, every corner     0.95 early, 1.05 late (on-chip variation)
+#   SRAM macros, every corner             0.90 early, 1.10 late (typical view only)
+#   cell delays, slow                     1.113 late (1.05 x 1.06 ageing)
+#   SRAM macros, slow                     1.166 late (1.10 x 1.06 ageing)
+#   clock cell delays, fast               1.092 late (1.05 x 1.04 on the capture clock for hold)
+#   transition                            90 ps on data, 60 ps on clock paths
 set role ""
 foreach name {SIGNOFF_ROLE CORNER_ROLE} {
   if {[info exists ::$name]} {

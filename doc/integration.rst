@@ -54,10 +54,349 @@ Every port is registered inside the block, except the ready inputs ``fo_ready``,
      - 4.0 ns
      - 4.0 ns
 
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC is ``amv_func.sdc`` for the functional mode and ``amv_shift.sdc`` for scan shift, with ``long_life.tcl`` beside them, which each of them sources. They hold the block's own constraints, comments and exception reasons included, and differ from them only in the port budgets. The block's constraints time each budget against the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which exists only in the routed netlist. The hand-off SDC gives the same budgets as numbers, so that a timer can read them with the Liberty view or without the block's netlist, and it sets every clock propagated.
+
+The corner is selected as in ``long_life.tcl``, by ``SIGNOFF_ROLE`` where it is set and otherwise by ``CORNER_ROLE``, each as a global Tcl variable or in the environment, with the value ``slow``, ``typical`` or ``fast``. The SDC picks its row of offsets from the same role.
+
+For each mode, corner and clock, the routed database is timed with its SPEF and the block's constraints, and four figures are measured:
+
+* ``mean``, the mean clock arrival at the clock's registers, each register taken midway between its early and late arrival. Macros and clock gates are not counted.
+* ``early`` and ``late``, the early and late arrival at the register nearest that mean, less the mean.
+* ``credit``, the least clock reconvergence pessimism that the block's constraints remove from an output path of the clock. It stands for the part of the tree that every launching register shares with the reference register.
+
+The budgets enter the SDC as follows, where ``budget`` is the figure of the port table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - value
+   * - ``set_input_delay -max``
+     - budget + mean + late
+   * - ``set_input_delay -min``
+     - mean + early
+   * - ``set_output_delay -max``
+     - budget - mean - early - credit
+   * - ``set_output_delay -min``
+     - credit - mean - late
+
+The offsets of the functional mode, measured on the routed design of run r3, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - mean
+     - early
+     - late
+     - credit
+   * - slow
+     - ``core_clk``
+     - 253.990
+     - -25.739
+     - 25.739
+     - 17.147
+   * - slow
+     - ``cfg_clk``
+     - 249.275
+     - -23.181
+     - 23.181
+     - 39.336
+   * - slow
+     - ``byp_clk``
+     - 204.020
+     - -20.381
+     - 20.375
+     - 22.860
+   * - typical
+     - ``core_clk``
+     - 186.057
+     - -14.215
+     - 14.214
+     - 9.344
+   * - typical
+     - ``cfg_clk``
+     - 180.799
+     - -12.021
+     - 12.042
+     - 19.926
+   * - typical
+     - ``byp_clk``
+     - 153.283
+     - -11.720
+     - 11.721
+     - 12.691
+   * - fast
+     - ``core_clk``
+     - 154.171
+     - -13.671
+     - 13.671
+     - 8.823
+   * - fast
+     - ``cfg_clk``
+     - 147.551
+     - -12.133
+     - 12.138
+     - 20.285
+   * - fast
+     - ``byp_clk``
+     - 129.174
+     - -11.194
+     - 11.189
+     - 8.351
+
+The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
+
+``make handoff`` times every port under both SDCs on the routed design, in the router's timer, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower, by up to 16.3 ps for ``core_clk``, 6.8 ps for ``cfg_clk`` and 10.8 ps for ``byp_clk`` in the functional mode (33.5 ps for ``core_clk`` in shift). In the functional mode the worst output slack of a clock is at most 8.7 ps lower (``core_clk`` setup at the slow corner). The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
+
+The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. In one run of that timer on the routed DEF of run r3, at the slow corner in the functional mode only, outputs had 7.0 to 7.1 ps (``cfg_clk``), 17.8 to 17.9 ps (``byp_clk``) and 34.4 to 34.8 ps (``core_clk``) more slack under the block's constraints than under the hand-off SDC, and inputs agreed within 0.5 ps. The hand-off SDC is the stricter of the two at the outputs.
+
+The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. At run r3 the inputs agreed within 1.1 ps and the outputs within 4.7 ps. The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 4.6 ps optimistic at the fast one. The check allows 6 ps. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
+
+The offsets belong to one routed database, whose name and SHA-256 stand on the first line of each SDC. They must be regenerated with ``make handoff`` after any change of the clock tree, of the routing or by an ECO, since each of these moves the arrivals and the credit. Make does so whenever the database is newer than the SDC.
+
 Pins
 ----
 
 The CU intake, the AXI4-Lite slave, ``core_clk``, ``cfg_clk``, ``core_rst_n`` and ``cfg_rst_n`` are on the north edge; the field output and the scan ports on the south edge; the pass-through input, ``byp_clk`` and ``byp_rst_n`` on the west edge; the pass-through output on the east edge. The pass-through pins are on M6, spread along the west and east edges so that the bus can continue straight across the SoC. Pin positions are given by the block's LEF.
+
+Pin order
+~~~~~~~~~
+
+The pin order of each edge is kept in doc/pins, one file a side (``amv_north.txt``, ``amv_south.txt``, ``amv_west.txt`` and ``amv_east.txt``). Each line gives the order index, the port, its layer and the centre of its pin along the edge, in um from the die's lower-left corner. The north and south edges are counted from west to east, the west and east edges from south to north. The files and the table below are written from the routed design by scripts/pin_order.py, and ``make handoff`` fails when either differs from the routed design. ``make pin-orders-update RUN=name`` writes both again after a new run.
+
+The table groups the pins of each bus by side and layer. The scan ports stand among the field output pins, each pair over its own slice of the chains, so their spans overlap that of ``fo_data``.
+
+.. pin groups written by scripts/pin_order.py --table from the routed design of run r3
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - group
+     - layer
+     - pins
+     - from (um)
+     - to (um)
+   * - north
+     - ``ci_valid``
+     - M5
+     - 1
+     - 47.724
+     - 47.724
+   * - north
+     - ``ci_ready``
+     - M5
+     - 1
+     - 48.012
+     - 48.012
+   * - north
+     - ``ci_data[191:0]``
+     - M5
+     - 192
+     - 48.348
+     - 108.924
+   * - north
+     - ``core_clk``
+     - M5
+     - 1
+     - 141.852
+     - 141.852
+   * - north
+     - ``cfg_clk``
+     - M5
+     - 1
+     - 142.860
+     - 142.860
+   * - north
+     - ``core_rst_n``
+     - M5
+     - 1
+     - 143.868
+     - 143.868
+   * - north
+     - ``cfg_rst_n``
+     - M5
+     - 1
+     - 144.876
+     - 144.876
+   * - north
+     - ``axi_araddr[11:0]``
+     - M5
+     - 12
+     - 178.092
+     - 184.476
+   * - north
+     - ``axi_arready``
+     - M5
+     - 1
+     - 185.052
+     - 185.052
+   * - north
+     - ``axi_arvalid``
+     - M5
+     - 1
+     - 185.628
+     - 185.628
+   * - north
+     - ``axi_awaddr[11:0]``
+     - M5
+     - 12
+     - 186.204
+     - 192.588
+   * - north
+     - ``axi_awready``
+     - M5
+     - 1
+     - 193.164
+     - 193.164
+   * - north
+     - ``axi_awvalid``
+     - M5
+     - 1
+     - 193.740
+     - 193.740
+   * - north
+     - ``axi_bready``
+     - M5
+     - 1
+     - 194.316
+     - 194.316
+   * - north
+     - ``axi_bresp[1:0]``
+     - M5
+     - 2
+     - 194.940
+     - 195.516
+   * - north
+     - ``axi_bvalid``
+     - M5
+     - 1
+     - 196.092
+     - 196.092
+   * - north
+     - ``axi_rdata[31:0]``
+     - M5
+     - 32
+     - 196.668
+     - 214.620
+   * - north
+     - ``axi_rready``
+     - M5
+     - 1
+     - 215.196
+     - 215.196
+   * - north
+     - ``axi_rresp[1:0]``
+     - M5
+     - 2
+     - 215.772
+     - 216.348
+   * - north
+     - ``axi_rvalid``
+     - M5
+     - 1
+     - 216.972
+     - 216.972
+   * - north
+     - ``axi_wdata[31:0]``
+     - M5
+     - 32
+     - 217.548
+     - 235.500
+   * - north
+     - ``axi_wready``
+     - M5
+     - 1
+     - 236.076
+     - 236.076
+   * - north
+     - ``axi_wstrb[3:0]``
+     - M5
+     - 4
+     - 236.652
+     - 238.428
+   * - north
+     - ``axi_wvalid``
+     - M5
+     - 1
+     - 239.004
+     - 239.004
+   * - south
+     - ``fo_valid``
+     - M5
+     - 1
+     - 2.412
+     - 2.412
+   * - south
+     - ``fo_ready``
+     - M5
+     - 1
+     - 2.892
+     - 2.892
+   * - south
+     - ``fo_data[319:0]``
+     - M5
+     - 320
+     - 3.372
+     - 284.316
+   * - south
+     - ``scan_in[15:0]``
+     - M5
+     - 16
+     - 4.812
+     - 276.492
+   * - south
+     - ``scan_out[15:0]``
+     - M5
+     - 16
+     - 10.140
+     - 281.868
+   * - south
+     - ``scan_en``
+     - M5
+     - 1
+     - 143.436
+     - 143.436
+   * - west
+     - ``byp_in_valid``
+     - M6
+     - 1
+     - 2.320
+     - 2.320
+   * - west
+     - ``byp_in_data[511:0]``
+     - M6
+     - 512
+     - 2.576
+     - 143.248
+   * - west
+     - ``byp_clk``
+     - M6
+     - 1
+     - 72.464
+     - 72.464
+   * - west
+     - ``byp_rst_n``
+     - M6
+     - 1
+     - 72.784
+     - 72.784
+   * - east
+     - ``byp_out_valid``
+     - M6
+     - 1
+     - 2.320
+     - 2.320
+   * - east
+     - ``byp_out_data[511:0]``
+     - M6
+     - 512
+     - 2.576
+     - 143.248
 
 Scan
 ----

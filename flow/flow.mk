@@ -74,7 +74,7 @@ check-floorplan-bad:
 	@echo "the floorplan check fails on the bad layout as expected"
 
 # clock trees, repair and routing
-.PHONY: cts repair groute route eco final gds views clock-image
+.PHONY: cts repair groute route eco final gds clock-image
 
 cts: $(FLOW_DIR)/9_cts.odb
 repair: $(FLOW_DIR)/10_repair.odb
@@ -103,34 +103,6 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/eco.tcl 
 $(FLOW_DIR)/final.gds: flow/stream.py $(FLOW_DIR)/final.def
 	python3 flow/stream.py --def $(FLOW_DIR)/final.def --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
 	  > $(FLOW_DIR)/stream.log 2>&1 || { tail -30 $(FLOW_DIR)/stream.log; exit 1; }
-
-# hand-off views
-VIEWS_DIR = build/views
-VIEW_CORNERS = slow typical fast
-VIEW_SDC = $(VIEWS_DIR)/no_drivers/amv_func.sdc
-
-views: $(VIEWS_DIR)/amv.gds $(VIEWS_DIR)/amv.lef $(VIEWS_DIR)/amv.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/amv_$(corner).lib $(VIEWS_DIR)/amv_$(corner).spef) \
-  $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl
-
-$(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl: $(VIEWS_DIR)/%: constraints/%
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEW_SDC): $(FUNC_SDC) constraints/long_life.tcl
-	mkdir -p $(dir $@)
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $@
-	cp constraints/long_life.tcl $(dir $@)
-
-$(VIEWS_DIR)/amv.gds: $(FLOW_DIR)/final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/amv_%.lib $(VIEWS_DIR)/amv_%.spef: flow/views.tcl $(FLOW_DIR)/final.odb $(VIEW_SDC)
-	mkdir -p $(VIEWS_DIR)
-	FLOW_BUILD=$(abspath $(FLOW_DIR)) VIEWS=$(abspath $(VIEWS_DIR)) CORNER=$* VIEW_SDC=$(abspath $(VIEW_SDC)) \
-	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/amv.lef $(VIEWS_DIR)/amv.v: $(VIEWS_DIR)/amv_slow.lib
 
 # the project's own checks of the routed design, beside the sign-off command
 CHECK_DIR = $(FLOW_DIR)/checks

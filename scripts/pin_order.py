@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SIDES = ("north", "south", "west", "east")
+# each side is listed from its lower-left end
+DIRECTION = {"north": "west to east", "south": "west to east", "west": "south to north", "east": "south to north"}
+TABLE_MARK = ".. pin groups written by scripts/pin_order.py"
+TURN = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+        "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--out", required=True, help="folder for one file a side")
+parser.add_argument("--run", default="", help="run that routed the design")
+parser.add_argument("--table", help="reStructuredText table of the pin groups")
+parser.add_argument("--committed", help="folder of the committed side files, which must equal the written ones")
+parser.add_argument("--doc", help="document whose pin group table must equal the written one")
+parser.add_argument("--update", action="store_true", help="copy the side files and table to --committed and --doc")
+args = parser.parse_args()
+if args.doc and not args.table:
+    parser.error("--doc needs --table")
+if args.update and not (args.run and args.committed and args.doc):
+    parser.error("--update needs --run, --committed and --doc")
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+def stop(message):
+    print("pin order: " + message)
+    sys.exit(1)
+
+
+def read_lines(path):
+    if not os.path.isfile(path):
+        stop("no file %s" % path)
+    with open(path) as handle:
+        return handle.read().rstrip("\n").split("\n")
+
+
+# die and signal ports, which the DEF gives ahead of the nets
+if not os.path.isfile(args.def_file):
+    stop("no file %s" % args.def_file)
+design = ""
+units = None
+die = None
+pins = {}
+with open(args.def_file) as handle:
+    statement = []
+    in_pins = False
+    for number, line in enumerate(handle, 1):
+        words = line.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            continue
+        if not in_pins:
+            if words[0] == "DESIGN":
+                design = words[1]
+            elif words[0] == "UNITS":
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    stop("line %d: DIEAREA is not a rectangle" % number)
+                die = numbers
+            elif words[0] == "PINS":
+                in_pins = True
+            continue
+        if words[:2] == ["END", "PINS"]:
+            break
+        statement.extend(words)
+        if statement[-1] != ";":
+            continue
+        words, statement = statement, []
+        if words[0] != "-" or "SPECIAL" in words:
+            continue
+        name = words[1]
+        placed = [index for index, word in enumerate(words) if word in ("PLACED", "FIXED", "COVER")]
+        if "LAYER" not in words or not placed:
+            fail("port %s is not placed" % name)
+            continue
+        layer = words[words.index("LAYER") + 1]
+        first = words.index("(", words.index("LAYER"))
+        rect = [int(word) for word in words[first:first + 8] if word.lstrip("-").isdigit()]
+        at = placed[0]
+        x, y, orient = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+        centre = TURN[orient]((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        pins[name] = (layer, x + centre[0], y + centre[1])
+    else:
+        stop("no complete PINS section in %s" % args.def_file)
+if not design or units is None or die is None:
+    stop("%s gives no DESIGN, UNITS or DIEAREA" % args.def_file)
+if not pins and not failures:
+    stop("%s has no signal ports" % args.def_file)
+
+# each port on the edge that it touches
+edges = {side: [] for side in SIDES}
+for name, (layer, x, y) in pins.items():
+    distance = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    side = min(distance, key=distance.get)
+    if distance[side] > units:
+        fail("port %s at (%.3f, %.3f) um is %.3f um inside the %s edge" % (
+            name, x / units, y / units, distance[side] / units, side))
+        continue
+    along = (x - die[0] if side in ("north", "south") else y - die[1]) / units
+    edges[side].append((along, name, layer))
+for side in SIDES:
+    edges[side].sort()
+    for before, after in zip(edges[side], edges[side][1:]):
+        if after[0] == before[0] and after[2] == before[2]:
+            fail("ports %s and %s share %.3f um on %s of the %s edge" % (before[1], after[1], after[0], after[2], side))
+
+# one file a side
+run = "run %s" % args.run if args.run else "an unnamed run"
+os.makedirs(args.out, exist_ok=True)
+written = {}
+for side in SIDES:
+    lines = ["# generated by scripts/pin_order.py from the routed design of %s; do not edit, make pin-orders-update rewrites it" % run,
+             "# %s %s edge, %d ports from %s, position in um from the die's lower-left corner" % (
+                 design, side, len(edges[side]), DIRECTION[side]),
+             "index port layer position"]
+    lines += ["%d %s %s %.3f" % (index, name, layer, along) for index, (along, name, layer) in enumerate(edges[side], 1)]
+    path = os.path.join(args.out, "%s_%s.txt" % (design, side))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    written[path] = lines
+    print("pin order: %s, %d ports" % (path, len(edges[side])))
+
+# groups of one bus on one side and layer, in the order of their first pin
+if args.table:
+    groups = {}
+    for side in SIDES:
+        for along, name, layer in edges[side]:
+            match = re.match(r"^(.*)\[(\d+)\]$", name)
+            base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+            group = groups.setdefault((side, base, layer), {"bits": [], "along": []})
+            group["bits"].append(bit)
+            group["along"].append(along)
+    table = [TABLE_MARK + " --table from the routed design of %s" % run, ".. list-table::", "   :header-rows: 1", "",
+             "   * - side", "     - group", "     - layer", "     - pins", "     - from (um)", "     - to (um)"]
+    for (side, base, layer), group in groups.items():
+        bits = [bit for bit in group["bits"] if bit is not None]
+        name = "%s[%d:%d]" % (base, max(bits), min(bits)) if bits else base
+        table += ["   * - %s" % side, "     - ``%s``" % name, "     - %s" % layer, "     - %d" % len(group["along"]),
+                  "     - %.3f" % min(group["along"]), "     - %.3f" % max(group["along"])]
+    with open(args.table, "w") as handle:
+        handle.write("\n".join(table) + "\n")
+    print("pin order: %s, %d groups" % (args.table, len(groups)))
+
+# The first line names the run, so a new run with the same pins still matches.
+if args.committed and not args.update:
+    for path, lines in written.items():
+        committed = os.path.join(args.committed, os.path.basename(path))
+        if not os.path.isfile(committed):
+            fail("no committed %s" % committed)
+            continue
+        old = read_lines(committed)
+        for number, (before, after) in enumerate(zip(old[1:], lines[1:]), 2):
+            if before != after:
+                fail("%s line %d is '%s', the routed design gives '%s'" % (committed, number, before, after))
+                break
+        else:
+            if len(old) != len(lines):
+                fail("%s has %d lines, the routed design gives %d" % (committed, len(old), len(lines)))
+
+# the table stands in the document from its mark to the end of the list-table
+if args.doc:
+    lines = read_lines(args.doc)
+    starts = [index for index, line in enumerate(lines) if line.startswith(TABLE_MARK)]
+    if len(starts) != 1:
+        stop("%s has %d pin group tables, not 1" % (args.doc, len(starts)))
+    start = end = starts[0]
+    while end + 1 < len(lines) and (lines[end + 1] == "" or lines[end + 1][0] == " " or lines[end + 1].startswith(".. list-table::")):
+        end += 1
+    while lines[end] == "":
+        end -= 1
+    document = lines[:start] + table + lines[end + 1:]
+    if not args.update and lines[start + 1:end + 1] != table[1:]:
+        fail("the pin group table in %s differs from the routed design" % args.doc)
+
+if args.update and not failures:
+    os.makedirs(args.committed, exist_ok=True)
+    for path, lines in written.items():
+        with open(os.path.join(args.committed, os.path.basename(path)), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    with open(args.doc, "w") as handle:
+        handle.write("\n".join(document) + "\n")
+    print("pin order: side files copied to %s, table written into %s" % (args.committed, args.doc))
+if failures:
+    print("pin order: %d failures" % len(failures))
+    sys.exit(1)
+print("pin order: pass")

@@ -1,0 +1,2 @@
+# a clock on a block without registers, so that no path is timed
+create_clock -name core_clk -period 1176 [get_ports core_clk]
