@@ -37,7 +37,10 @@ layout.read(args.def_file, options)
 top = layout.top_cell()
 
 # cell layouts replace the abstracts that the reader made from LEF
-# The SRAM macros have no layout in the kit and stay as their LEF abstracts.
+# The SRAM macros have no layout in the kit. Their LEF abstracts are not layout
+# (each signal pin stands 24 nm from the abstract's own supply bar, where the
+# deck asks 40 nm), so the SRAM cells stay empty, as in the platform's own
+# stream, for the SRAM's layout to be merged where it exists.
 replaced = set()
 for path in cell_gds:
     library = db.Layout()
@@ -49,6 +52,13 @@ for path in cell_gds:
         target.clear()
         target.copy_tree(source)
         replaced.add(source.name)
+
+sram_masters = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256")
+for name in sram_masters:
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit("no SRAM cell " + name + " in the design")
+    cell.clear()
 
 missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.name.endswith(("_L", "_SL")) and cell.name not in replaced)
