@@ -540,7 +540,52 @@ The pins follow Peppermint-AMV interface, in bit order. The pass-through enters 
 Power
 ~~~~~
 
-M1 and M2 carry the cell rails. Narrow M5 straps take the rails up to a mesh of M8 (horizontal) and M9 (vertical) straps, which also joins the macros' supply pins by via stacks. Signals use M1 to M7. The static drop is judged with the supply fed at the bumps that the integration notes give.
+M1 and M2 carry the cell rails. Narrow M5 straps take the rails up to a mesh of M8 (horizontal) and M9 (vertical) straps, which also joins the macros' supply pins by via stacks. Signals use M1 to M7. The static drop is judged with the supply fed at the bumps that the integration notes give, and must stay within 2% of the 0.70 V typical supply (14 mV) on each rail.
+
+The grid is sized from the current of each region at the sign-off power of the workload, with the SRAMs at the specification's estimates (5 mW for 256x128 and 64x256, 3 mW for 256x64 and 256x32, every cycle). The logic draws about 21.5 mW and the SRAMs about 56 mW, so each rail carries about 110 mA, or 10 to 11 mA for each of its bumps. These figures are estimates, since the SRAM power is.
+
+.. list-table:: current by region at 0.70 V
+   :header-rows: 1
+
+   * - region
+     - current
+     - path to M8
+   * - logic, 27,000 um2 outside the macros
+     - 31 mA, 1.1 mA per 1,000 um2
+     - rails, then an M5 strap every 2.16 um of each net
+   * - 256x128 SRAM (16.7 x 84 um), 64x256 SRAM (33.3 x 46.8 um)
+     - 7.4 mA each
+     - M4 supply bars, then the SRAM's own M5 straps
+   * - 256x64 SRAM (16.7 x 42 um), 256x32 SRAM (8.4 x 42 um)
+     - 4.5 mA each
+     - as above
+
+Three elements set the drop, and each is sized from the currents above.
+
+* M5 to M8. A stack from an M5 strap to M8 keeps to five rows of cuts, because its M6 landing may be at most 0.64 um tall, so the number of stacks, not their size, sets this part of the drop. An M8 strap of each net every 10.8 um gives a stack every 10.8 um along each M5 strap, and no point of an M5 strap lies more than 5.4 um from one. The drop along a uniformly loaded strap grows with the square of that distance, so this pitch has a quarter of the drop of a 21.6 um pitch.
+* SRAMs. A 256x32 SRAM draws 4.5 mA through an area of 8.4 x 42 um, about seven times the logic's density. Its own M5 straps are 0.216 um wide every 1.08 um of each net, which with the M8 pitch gives it about 28 stacks a rail, or 0.16 mA each; the logic's stacks carry about 0.03 mA. The other SRAMs have the same straps and a lower density.
+* Spread from the bumps. M9 is thin, and a bump feeds only the M9 straps under it, so the M9 straps are 1.92 um wide every 10.8 um of each net (the M9 rules allow 2 um at most), which puts at least one whole strap of each net under every 16 um bump. M8 straps are 1.6 um wide.
+
+The drop was measured by the sign-off command on the routed database of run ``r3`` with each grid rebuilt in turn (signal wiring unchanged), with the supply at the bumps and the SRAM power of the locked limits.
+
+.. list-table:: static drop by grid (run records ``i0`` to ``i3``)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M8 every 21.6 um, SRAM M5 straps 0.12 um every 2.16 um, M9 1.6 um (run ``r3``)
+     - 2.56%
+     - 4.26%
+   * - M8 every 10.8 um
+     - 1.57%
+     - 1.80%
+   * - and SRAM M5 straps 0.216 um every 1.08 um
+     - 1.41%
+     - 1.58%
+   * - and M9 2.0 um wide
+     - 1.26%
+     - 1.35%
 
 Clock trees
 ~~~~~~~~~~~

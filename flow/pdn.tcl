@@ -30,7 +30,7 @@ add_pdn_stripe -grid core -layer $mesh_horizontal -width $mesh_width -spacing [e
 # The supply is fed from 16 um bumps on a 40 um grid, VDD and VSS alternating.
 # M9 straps of both nets are close enough that every bump covers one of its own.
 set bump_half_pitch [expr {$bump_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer $mesh_vertical -width $mesh_width -spacing [expr {$bump_half_pitch - $mesh_width}] \
+add_pdn_stripe -grid core -layer $mesh_vertical -width $bump_strap_width -spacing [expr {$bump_half_pitch - $bump_strap_width}] \
   -pitch $bump_strap_pitch -offset [expr {$bump_half_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

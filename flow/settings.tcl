@@ -70,11 +70,12 @@ set rail_width 0.018
 set rail_strap_width 0.12
 set rail_strap_pitch 2.16
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set bump_strap_pitch 10.8
+set bump_strap_width 1.92
 set stack_rows 5
-set macro_strap_width 0.12
-set macro_strap_pitch 2.16
+set macro_strap_width 0.216
+set macro_strap_pitch 1.08
 set tap_distance 25
 
 # scan

@@ -327,3 +327,69 @@ The sign-off ran ``slack``, ``electrical`` and ``drc`` on r3. All 36 slack items
 The routed block of run r3, signal wiring on M1 to M7 with the supply mesh hidden, drawn by flow/image_routed.tcl:
 
 .. image:: r3_routed.png
+
+i0 to i3: the supply grid against the SRAM currents
+---------------------------------------------------
+
+The locked limits now give each SRAM the specification's 5 or 3 mW in total, where run ``r2`` had the full budget on top of the models' own clock power. With that change the sign-off command's ``ir`` check was run on the routed database of ``r3`` with the grid rebuilt four ways and the signal wiring unchanged (``pdngen -ripup`` and the grid commands of ``flow/pdn.tcl`` with other settings, feed points again by ``scripts/bump_sources.py``). Each run took 27 to 29 minutes, most of it in the gate-level workload that gives the activity. The power was 77 mW at the typical corner, 56 mW of it in the SRAMs (an estimate, as the SRAM power is).
+
+i0 is the ``r3`` grid at the new SRAM power::
+
+   fail drop/VDD: 2.5561 % (at most 2), 17.9 mV at u_cp_store0.u_macro (126.785, 118.512)
+   fail drop/VSS: 4.258 % (at most 2), 29.8 mV at u_fref_bank3.u_macro (257.708, 22.944)
+
+Every one of the worst points sits at an SRAM, and the field reference SRAMs on the south edge lead on VSS. An SRAM's supply reaches M8 only through its own 0.12 um M5 straps, and each of these reached a stack to M8 only every 21.6 um, because the M8 straps of one net were 21.6 um apart and the stacks keep to five rows of cuts for the M6 landing rule. A 256x32 SRAM, 4.5 mA in 8.4 x 42 um, then had about eight stacks a rail. The three following runs each changed one element, in the order of the estimate in the specification (Physical plan, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from the run above
+     - VDD
+     - VSS
+     - worst VSS point
+   * - ``i0``
+     - grid of ``r3``
+     - 2.56%
+     - 4.26%
+     - u_fref_bank3, 29.8 mV
+   * - ``i1``
+     - M8 straps of each net every 10.8 um, not 21.6 um
+     - 1.57%
+     - 1.80%
+     - u_fref_bank3, 12.6 mV
+   * - ``i2``
+     - SRAM M5 straps 0.216 um wide every 1.08 um, not 0.12 um every 2.16 um
+     - 1.41%
+     - 1.58%
+     - u_fref_bank3, 11.1 mV
+   * - ``i3``
+     - M9 straps 2.0 um wide, not 1.6 um
+     - 1.26%
+     - 1.35%
+     - u_fref_bank3, 9.4 mV
+
+The M8 pitch took most of the drop, as the estimate says: the drop along an M5 strap grows with the square of the distance to the next stack. The flow now builds the grid of ``i3`` with M9 straps of 1.92 um, which keeps them clear of the 2 um width limit of M9. Drop maps of ``i0`` and ``i3``, on one scale from 0 to 30 mV, with the SRAM outlines (``scripts/ir_map.py``):
+
+.. list-table::
+
+   * - .. image:: i0_ir_VDD.png
+     - .. image:: i0_ir_VSS.png
+   * - .. image:: i3_ir_VDD.png
+     - .. image:: i3_ir_VSS.png
+
+d4: the M4 markers at the SRAM pins
+-----------------------------------
+
+The ``drc`` check of ``r3`` was run again on its own (1,057 s) to read the markers: 166 of ``M4.S.2`` and 8 of ``M4.W.5``. The windows of the deck show each ``M4.S.2`` marker between an SRAM signal pin and the SRAM's own M4 supply bar in the same row::
+
+   M4 (166.158, 41.760; 166.182, 41.784)   signal pin of u_fmv_bank2, from the SRAM's LEF
+   M4 (166.206, 41.712; 182.830, 41.808)   VDD bar of the same SRAM, from its LEF
+
+Both shapes come from the kit's LEF abstract, which the stream had written into the GDS as the SRAM cell. In fakeram_256x128, fakeram_256x64 and fakeram7_256x32, 67, 35 and 19 signal pins stand 24 nm from a supply bar, where the deck asks 40 nm. fakeram7_64x256 has no such pin, which is why the CP stores were clean, and 6 of the 166 markers lay at a line store pin edge, so the line stores were not clean either: the sampled windows had simply covered few of their pins. The ``M4.W.5`` markers are bare 24 nm pins of the same abstracts. No floorplan or pin access can move a shape of the abstract, so these were never the router's markers.
+
+The platform's own stream clears every cell that it takes from LEF and leaves the SRAMs empty for their layout to be merged. ``flow/stream.py`` now does the same for the four SRAM masters. The router's check still holds every wire to the abstract's pins and obstructions with the technology LEF's rules, and the sign-off treats the SRAMs as black boxes with their LEF pins. On the GDS of ``r3`` streamed this way, ``drc`` and ``lvs`` both passed (946 s and 433 s)::
+
+   PASS  drc          3 of 3 items passed, 946 s
+   PASS  lvs          7 of 7 items passed, 433 s
+         note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_64x256, fakeram_256x128, fakeram_256x64

@@ -21,6 +21,7 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--nominal", type=float, required=True, help="the rail's own voltage in V")
 parser.add_argument("--supply", type=float, required=True, help="supply voltage in V that the drop is a share of")
 parser.add_argument("--png", required=True)
+parser.add_argument("--full-scale", type=float, help="drop in mV at the top of the colour scale, default the rail's worst")
 args = parser.parse_args()
 
 
@@ -90,7 +91,8 @@ if die is None:
 outside = numpy.count_nonzero((x < die[0]) | (x > die[2]) | (y < die[1]) | (y > die[3]))
 if outside:
     stop("%d terminals of %s lie outside the die of %s" % (outside, args.voltage_csv, args.def_file))
-print("colour scale from 0 mV (blue) to %.2f mV (red), bar at the right; die and %d SRAM outlines in black" % (worst * 1e3, len(outlines)))
+top = args.full_scale / 1e3 if args.full_scale else worst
+print("colour scale from 0 mV (blue) to %.2f mV (red), bar at the right; die and %d SRAM outlines in black" % (top * 1e3, len(outlines)))
 
 # worst drop in each square um, drawn SCALE pixels a um with a margin and a colour bar
 levels = 64
@@ -99,7 +101,7 @@ grid = numpy.full((grid_height, grid_width), -1.0)
 across = numpy.clip((x - die[0]).astype(int), 0, grid_width - 1)
 down = numpy.clip((die[3] - y).astype(int), 0, grid_height - 1)
 numpy.maximum.at(grid, (down, across), drop)
-shade = numpy.where(grid < 0, levels, numpy.minimum(levels - 1, (grid / max(worst, 1e-12) * levels).astype(int)))
+shade = numpy.where(grid < 0, levels, numpy.minimum(levels - 1, (grid / max(top, 1e-12) * levels).astype(int)))
 margin, bar = 6, 16
 map_height, map_width = grid_height * SCALE, grid_width * SCALE
 image = numpy.full((map_height + 2 * margin, map_width + 3 * margin + bar), levels + 2, dtype=numpy.uint8)
