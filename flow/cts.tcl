@@ -112,7 +112,8 @@ proc leaf_buffers {} {
 # macro_clock_levels_ahead levels above the nearest leaf buffer, one level
 # more than the chain is long, so that its clock arrives about one stage
 # before that of the flops that drive it. This gives the SRAM inputs
-# hold margin without hold buffers. The lead counts into the skew.
+# hold margin without hold buffers. The lead counts into the skew. A long
+# chain has a third buffer, which takes one stage off its SRAM's lead.
 set leaves [leaf_buffers]
 if {[llength $leaves] == 0} {
   error "the tree has no leaf buffers"
@@ -153,10 +154,17 @@ foreach entry $macro_clocks {
   # a chain from the tap to the pin: the first buffer stands at the tap, the last
   # at the pin, so that neither the trunk nor the SRAM pin sees a long wire
   lassign [$tap getLocation] tx ty
-  set count [llength $macro_clock_chain]
+  set chain $macro_clock_chain
+  # Over a long way a chain of two gave 60.3 ps at the second buffer at SS, and
+  # a stronger first buffer loaded the shared trunk net over 60 ps instead, so
+  # long chains take a third buffer midway.
+  if {(abs($tx - $px) + abs($ty - $py)) / double($units) > $macro_clock_long_distance} {
+    set chain $macro_clock_long_chain
+  }
+  set count [llength $chain]
   set net $feed
   for {set link 0} {$link < $count} {incr link} {
-    set master [$db findMaster [lindex $macro_clock_chain $link]]
+    set master [$db findMaster [lindex $chain $link]]
     set buffer [odb::dbInst_create $block $master "clock_macro_buffer_${index}_$link"]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block "clock_macro_${index}_$link"]
@@ -171,8 +179,8 @@ foreach entry $macro_clocks {
   [$macro findITerm clk] connect $net
   dict set feeds [$feed getName] 1
   lassign [centre $tap] tx ty
-  puts [format "cts: %-28s from %-28s at %s, %6.1f um away" [$macro getName] [$feed getName] [$tap getName] \
-    [expr {(abs($tx - $px) + abs($ty - $py)) / double($units)}]]
+  puts [format "cts: %-28s from %-28s at %s, %6.1f um away, %s" [$macro getName] [$feed getName] [$tap getName] \
+    [expr {(abs($tx - $px) + abs($ty - $py)) / double($units)}] [join $chain " "]]
   incr index
 }
 

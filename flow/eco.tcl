@@ -102,6 +102,5 @@ violations
 check_placement -verbose
 check_antennas
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $filler_cells $build/final.v
+write_db $build/13_eco.odb
+write_def $build/13_eco.def

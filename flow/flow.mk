@@ -96,8 +96,21 @@ $(FLOW_DIR)/11_groute.odb: flow/groute.tcl $(FLOW_DIR)/10_repair.odb
 $(FLOW_DIR)/12_route.odb: flow/route.tcl $(FLOW_DIR)/11_groute.odb
 	$(call flow_stage,route)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/eco.tcl $(FLOW_DIR)/12_route.odb
+$(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.def &: flow/eco.tcl $(FLOW_DIR)/12_route.odb
 	$(call flow_stage,eco)
+
+# clock trunk nets that the clock-layer check finds below M6 are routed again on M6 and M7;
+# any other failure of the check stops here
+$(FLOW_DIR)/trunk_nets.txt: scripts/check_clock_layers.py $(FLOW_DIR)/13_eco.def
+	rm -f $@ $@.tmp
+	$(CHECK_CLOCK_LAYERS) --list $@.tmp --report $(FLOW_DIR)/trunk_check.txt $(FLOW_DIR)/13_eco.def; \
+	  status=$$?; test $$status -le 1 && test -f $@.tmp \
+	  && test $$(grep -c '^FAIL' $(FLOW_DIR)/trunk_check.txt) -eq $$(wc -l < $@.tmp) \
+	  || { echo "the clock-layer check failed on more than trunk layers"; exit 1; }
+	mv $@.tmp $@
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: flow/trunk.tcl $(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/trunk_nets.txt
+	$(call flow_stage,trunk)
 
 # the routed design with the kit's cell layouts, by the open layout tool
 $(FLOW_DIR)/final.gds: flow/stream.py $(FLOW_DIR)/final.def

@@ -101,6 +101,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_max_slew 48
 set clock_max_skew 45
 set macro_clock_chain {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_long_chain {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_long_distance 80
 set macro_clock_levels_ahead 3
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20

@@ -13,6 +13,7 @@ parser.add_argument("--layers", default="M6,M7", help="layers of the clock nets 
 parser.add_argument("--access", type=float, default=1.0,
                     help="um of wire below those layers that each pin of a trunk net may take to reach its cell")
 parser.add_argument("--report")
+parser.add_argument("--list", help="file for the names of the trunk nets that break the rule, one a line")
 args = parser.parse_args()
 
 macros = read_lef(args.lef)
@@ -82,9 +83,11 @@ unrouted = [net.name for net in trunk + leaf if not net.wire and not net.vias]
 if unrouted:
     fail("%d clock nets have no routing, e.g. %s" % (len(unrouted), unrouted[0]))
 access = 0.0
+over = []
 for net in trunk:
     below = {layer: length for layer, length in net.wire.items() if layer not in allowed and length > 0}
     if sum(below.values()) > args.access * len(net.connections):
+        over.append(net.name)
         fail("trunk net %s has wire on %s, over %.1f um for its %d pins" % (
             net.name, ", ".join("%s (%.2f um)" % item for item in sorted(below.items())), args.access * len(net.connections), len(net.connections)))
     else:
@@ -95,6 +98,9 @@ for line in lines:
 if args.report:
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines + ["FAIL " + message for message in failures]) + "\n")
+if args.list:
+    with open(args.list, "w") as handle:
+        handle.write("".join(name + "\n" for name in over))
 if failures:
     print("clock layer check: %d failures" % len(failures))
     sys.exit(1)
