@@ -38,7 +38,8 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad
+	$(MAKE) check-x-sites
+	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
