@@ -69,11 +69,12 @@ equiv-synth: $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# whole sign-off from a clean build, then the project's own checks of what the command does not measure
+# whole sign-off from a clean build, then the project's own checks of what the command does not measure;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
-	status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) signoff-scripts sim-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts sim-checks || status=1; exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
 handoff: views pin-orders-check handoff-reports
