@@ -144,7 +144,7 @@ space := $(subst ,, )
 comma := ,
 CLOCK_TRUNK_LAYERS = M6 M7
 
-.PHONY: signoff-scripts check-clock-tree check-cells check-clock-layers signoff-scripts-bad
+.PHONY: layout-picture signoff-scripts check-clock-tree check-cells check-clock-layers signoff-scripts-bad
 
 signoff-scripts:
 	status=0; \
@@ -187,6 +187,12 @@ signoff-scripts-bad:
 	$(call expect_failure,$(CHECK_CELLS) tests/cases/cells_bad.def,tests/cases/cells_bad.expected)
 	$(call expect_failure,$(CHECK_CLOCK_LAYERS) tests/cases/clock_layers_bad.def,tests/cases/clock_layers_bad.expected)
 	@echo "each check fails on its bad input as expected"
+
+# small picture of the routed block: SRAMs, placed logic and clock trunks
+layout-picture: $(FLOW_DIR)/picture.png
+
+$(FLOW_DIR)/picture.png: scripts/layout_picture.py $(FLOW_DIR)/final.def
+	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ $(FLOW_DIR)/final.def
 
 # picture of the routed block
 route-image: $(FLOW_DIR)/routed.png
