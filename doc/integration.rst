@@ -3,6 +3,11 @@ Integration notes
 
 Peppermint-AMV is a flat hard macro, placed once in each of the two decoder cores of the SoC. Both placements use the same GDS, LEF, Liberty and netlist. This note lists what the SoC must provide at the block's boundary. Port functions and timing are in Peppermint-AMV interface; the floorplan and clock plan are in Peppermint-AMV specification.
 
+Outline
+-------
+
+The die is 286.74 x 145.53 um (41,729 um2), a rectangle with its long side west to east. Both placements use the same views and the same pin order. The block uses every layer from M1 to M9 over its whole area: signals, clock trees and pins on M1 to M7, the supply mesh on M8 and M9. The SoC may not route over the block below M9, and on M9 only on its own supply straps. No keep-out is needed around the block for its own sake; the pins on M5 (north and south) and M6 (west and east) need the usual spacing of the SoC's routing to the pin edge. The SRAMs stand inside the outline and are black boxes in the GDS (Views below).
+
 Clocks
 ------
 
@@ -15,7 +20,7 @@ The block's timing views give the clock insertion delay of each clock from its p
 Resets
 ------
 
-The three resets are asynchronous, active low, and synchronized inside the block. Each must be held low for at least four cycles of its own clock while that clock runs (Peppermint-AMV interface, Resets). They can be asserted alone or together. After ``core_rst_n`` the entropy decoder must restart with the first CU of a picture: CUs offered before it are taken and discarded.
+The three resets are asynchronous, active low, and synchronized inside the block. Each must be held low for at least four cycles of its own clock while that clock runs (Peppermint-AMV interface, Resets). They can be asserted alone, together or in any order; no order between them is required, since a reset of one domain clears that domain alone. After ``core_rst_n`` the entropy decoder must restart with the first CU of a picture: CUs offered before it are taken and discarded. ``cfg_rst_n`` returns the registers to their reset values, so software writes ``CTRL`` and ``PIC_SIZE`` again before the next picture.
 
 Port timing
 -----------
@@ -406,6 +411,8 @@ The block has 16 scan chains from ``scan_in`` to ``scan_out``, each on one clock
 Power
 -----
 
-Signals use M1 to M7. The block's supply mesh is on M8 (horizontal) and M9 (vertical), with narrow M5 straps that connect the cell rails to the mesh. The SoC connects to the M9 straps. The static drop inside the block is signed off with the supply fed at the bump positions below, and the SoC's own grid drop comes on top of it.
+Signals use M1 to M7. The supply mesh is on M8 (horizontal straps 1.6 um wide) and M9 (vertical straps 1.92 um wide), each net every 10.8 um on both layers, VDD and VSS alternating 5.4 um apart. Narrow M5 straps (0.12 um, every 2.16 um of each net) join the cell rails to M8, and wider ones over the SRAMs (0.216 um, every 1.08 um of each net) join the SRAMs' M4 supply bars. The SoC connects to the M9 straps, whose positions are given by the block's LEF. The grid is derived in Peppermint-AMV specification, Physical plan, Power.
 
-Bumps of 16 x 16 um lie on a 40 um grid over the block, VDD and VSS alternating in a checkerboard, with the first VDD bump centred at (20, 20) um from the block's lower-left corner. The rows at y = 20, 60 and 100 um lie on the block (the row at 140 um would overhang its 145.5 um height), which gives 11 VDD and 10 VSS bumps. The static drop with these bumps is not yet within the 2% limit (Peppermint-AMV run records, run r2). The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle; these are estimates, since the macros have only abstract views.
+The static drop inside the block is signed off with the supply fed at the bump positions below, and the SoC's own grid drop comes on top of it. Bumps of 16 x 16 um lie on a 40 um grid over the block, VDD and VSS alternating in a checkerboard, with the first VDD bump centred at (20, 20) um from the block's lower-left corner. The rows at y = 20, 60 and 100 um lie on the block (the row at 140 um would overhang its 145.5 um height), which gives 11 VDD and 10 VSS bumps. The feed points are on the M9 straps of each bump's net that lie wholly under the bump, five along each (scripts/bump_sources.py). A different bump grid needs the drop to be judged again.
+
+The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle. These are estimates, since the macros have only abstract views, and every power and drop figure that includes them is an estimate too.

@@ -197,7 +197,8 @@ def main():
         width, height = master["size"]
         if master["class"] == "BLOCK":
             macro_area += width * height
-        else:
+        elif not comp["master"].startswith(("FILLER", "DECAP")):
+            # fill of a routed design is no placed logic
             placed_area += width * height
         if comp["place"] is None:
             fail("instance %s is not placed" % name)
