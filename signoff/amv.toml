@@ -84,3 +84,8 @@ reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each respon
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "accesses are aligned 32-bit words, so address bits 1:0 are not decoded, and no register holds write-data bits 15:10 or 31:26"
+
+[[allow]]
+what = "unread_input"
+names = ["ci_data[34]", "ci_data[35]", "ci_data[36]", "ci_data[37]", "ci_data[38]", "ci_data[39]", "ci_data[40]", "ci_data[41]", "ci_data[42]", "ci_data[43]", "ci_data[44]", "ci_data[45]", "ci_data[46]", "ci_data[47]"]
+reason = "bits 47:34 of the CU descriptor header are reserved and written as 0 (Peppermint-AMV interface, CU descriptor)"
