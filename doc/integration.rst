@@ -403,6 +403,38 @@ The table groups the pins of each bus by side and layer. The scan ports stand am
      - 2.576
      - 143.248
 
+Views
+-----
+
+``make handoff`` writes the views into build/views from the routed database of the last run, with the pin orders and the reports. Each timing view and SPEF belongs to one corner and was written in a session of its own, so that no view carries another corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner
+   * - ``amv.gds``
+     - routed layout with the kit's cell layouts merged; the four SRAM masters are empty cells of their LEF size, for the SRAM layouts to be merged where they exist
+     - 
+   * - ``amv.lef``
+     - abstract: outline, signal pins on M5 and M6, supply pins on M9, obstructions on M1 to M9
+     - 
+   * - ``amv.v``
+     - gate-level netlist of the routed design, fill left out
+     - 
+   * - ``amv_slow.lib``, ``amv_typical.lib``, ``amv_fast.lib``
+     - timing model of the block, written from the routed and extracted design with the long-life set-up of that corner and without input drivers
+     - SS 0.63 V 100 C with the ageing derate; TT; FF with the hold derate
+   * - ``amv_slow.spef``, ``amv_typical.spef``, ``amv_fast.spef``
+     - parasitics of the routed design for flat timing with the netlist
+     - as the Liberty of the same name
+   * - ``amv_func.sdc``, ``amv_shift.sdc``, ``long_life.tcl``
+     - constraints of the two modes (Timing constraints above); the corner is chosen by ``SIGNOFF_ROLE`` or ``CORNER_ROLE``
+     - all three
+
+The Liberty views were read back into the timer by ``make handoff`` and timed against the hand-off SDC port by port; each agreed with the routed design within 6 ps at every corner. The block's SRAMs have only a typical timing view, so every path through them is an estimate at the slow and fast corners, with the derates of ``long_life.tcl``.
+
 Scan
 ----
 

@@ -18,6 +18,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 set block [ord::get_db_block]
 lassign $signal_layers bottom top
 
+# The sign-off extracts with its own rules and read one pin of run r4 at 92.3 ps
+# where this stage read it under 90 ps, so the rounds here aim below the data limit.
+set_max_transition $eco_data_slew [current_design]
+set_max_transition -data_path $eco_data_slew [all_clocks]
+
 # pins and places of every signal net, to find what a round touched
 proc net_shapes {} {
   set shapes {}

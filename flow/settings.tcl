@@ -113,6 +113,7 @@ set setup_margin 0
 
 # routing
 set eco_rounds 2
+set eco_data_slew 81
 set filler_cells {}
 foreach vt {L SL} {
   foreach master {FILLERxp5 FILLER} {
