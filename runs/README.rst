@@ -96,6 +96,16 @@ Each run that decided something has a record below. Timing is at the slow corner
      - 0 router, 174 deck markers
      - 92,447
      - 11,936 um2
+   * - ``r4``
+     - bc2b2eb, ``make signoff`` from a clean clone
+     - whole sign-off
+     - +48.9 ps (sign-off)
+     - 0
+     - +8.5 ps (sign-off, shift at FF)
+     - 0
+     - 0 router, 0 deck
+     - 88,947
+     - 11,722 um2
 
 d1 to d3: power grid on a development netlist
 ---------------------------------------------
@@ -393,3 +403,52 @@ The platform's own stream clears every cell that it takes from LEF and leaves th
    PASS  drc          3 of 3 items passed, 946 s
    PASS  lvs          7 of 7 items passed, 433 s
          note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram7_64x256, fakeram_256x128, fakeram_256x64
+
+r4: the first whole sign-off on the frozen RTL
+----------------------------------------------
+
+``make signoff`` ran from a clean clone at commit bc2b2eb, with the grid of ``i3``, the empty SRAM cells in the GDS, the third buffer on long SRAM clock chains and the trunk routing stage. The flow took about 20 minutes and the sign-off run 47 minutes. 23 checks passed, among them slack (all 36 items: setup +48.9 ps at SS in ``func``, hold +8.5 ps at FF in ``shift``), clocks, lvs, routing, power (77.4 mW at the typical corner, 55.9 mW of it in the SRAMs, an estimate) and gatesim, whose workload gave 4,000 and 3,953 field pairs per 1,000 cycles and a list latency of 18 cycles on the routed netlist. The static drop was 1.28% on VDD and 1.41% on VSS, and the deck found no marker beyond the stock rules. Five checks failed::
+
+   fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input": ci_data[34], ...
+   fail slew/func/SS: 1 pins over; worst _071894_/B2 0.0923 ns (at most 0.09)
+   fail pending/rule/M4.S.2: nothing fails under the pending row amv:drc:rule/M4.S.2: remove the row
+   fail pending/drop/VDD: nothing fails under the pending row amv:ir:drop/VDD: remove the row
+   fail pending/run: nothing fails under the pending row amv:record:run: remove the row
+
+The unread inputs are the reserved header bits 47:34 of the CU descriptor, now listed with their reason. The slew miss is one pin that the flow's own extraction had read under 90 ps; the ECO rounds now aim at 81 ps, and on the same placement they ended with no pin over 81 ps, setup +38.0 ps and hold +11.8 ps at the flow's extraction. The other three failures are pending rows of items that now pass, and the rows were removed. The project's own checks of ``make signoff`` all passed on r4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (project's checks, extracted, slow corner)
+     - r3
+     - r4
+   * - largest clock slew
+     - 60.3 ps
+     - 56.0 ps
+   * - core_clk skew
+     - 54.4 ps
+     - 64.1 ps
+   * - core_clk insertion delay (latest)
+     - 286.8 ps
+     - 292.8 ps
+   * - cfg_clk insertion delay (latest)
+     - 273.1 ps
+     - 270.1 ps
+   * - SLVT share of cells
+     - 2.3%
+     - 2.4%
+   * - hold buffers, share of cell area
+     - 7.0%
+     - 5.6%
+   * - trunk clock nets over the pin-access allowance below M6
+     - 1
+     - 0
+   * - static drop VDD, VSS (sign-off)
+     - 2.56%, 4.26% (``i0``)
+     - 1.28%, 1.41%
+   * - deck markers beyond the stock rules
+     - 174
+     - 0
+
+The chains of the four line stores and of CP store 0 were over 80 um and took three buffers. The trunk routing stage found one net, the ``byp_clk`` port to its root buffer (1.93 um of M4 in the first route), and routed it again on M6 and M7. The largest clock slew is now at a leaf buffer's input on a gated tree, 56.0 ps, and the skew grew by 10 ps because the third buffer takes a stage off the line stores' lead; both keep margin to their limits. The scan shift through all 16 chains and the four-state reset check passed on the routed netlist.
