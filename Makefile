@@ -74,7 +74,7 @@ early: $(PLACED_DEF)
 signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts sim-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
 handoff: views pin-orders-check handoff-reports

@@ -144,7 +144,7 @@ space := $(subst ,, )
 comma := ,
 CLOCK_TRUNK_LAYERS = M6 M7
 
-.PHONY: layout-picture check-floorplan-final sram-hold signoff-scripts check-clock-tree check-cells check-clock-layers signoff-scripts-bad
+.PHONY: layout-picture check-floorplan-final signoff-scripts check-clock-tree check-cells check-clock-layers signoff-scripts-bad
 
 signoff-scripts:
 	status=0; \
@@ -206,12 +206,3 @@ $(FLOW_DIR)/routed.png: flow/image_routed.tcl $(FLOW_DIR)/final.def
 # floorplan and scan rules on the routed design
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.rpt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt
-
-# worst hold slack at the SRAM inputs, fast corner, extracted
-sram-hold: $(CHECK_DIR)/sram_hold.rpt
-
-$(CHECK_DIR)/sram_hold.rpt: scripts/sram_hold.tcl $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_fast.spef $(FUNC_SDC)
-	mkdir -p $(CHECK_DIR)
-	DESIGN=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/amv_fast.spef SDC=$(FUNC_SDC) REPORT=$@ $(PNR) scripts/sram_hold.tcl \
-	  > $(CHECK_DIR)/sram_hold.log 2>&1 || { tail -30 $(CHECK_DIR)/sram_hold.log; exit 1; }
-	grep -m1 "slack" $@

@@ -122,3 +122,13 @@ handoff-bad: $(VIEWS_DIR)/amv_slow.lib $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/lo
 	$(call expect_failure,$(COMPARE_PORT_SLACKS) --rule view --tolerance $(VIEW_TOLERANCE_PS) \
 	  --pair $(VIEW_CHECK_DIR)/handoff_func_slow.rpt $(BAD_VIEW_DIR)/view_func_slow.rpt,tests/cases/view_bad.expected)
 	@echo "each hand-off comparison fails on its bad input as expected"
+
+# worst hold slack at the SRAM inputs, fast corner, on the extraction of the views
+.PHONY: sram-hold
+sram-hold: $(CHECK_DIR)/sram_hold.rpt
+
+$(CHECK_DIR)/sram_hold.rpt: scripts/sram_hold.tcl $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_fast.spef $(FUNC_SDC)
+	mkdir -p $(CHECK_DIR)
+	DESIGN=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/amv_fast.spef SDC=$(FUNC_SDC) REPORT=$@ $(PNR) scripts/sram_hold.tcl \
+	  > $(CHECK_DIR)/sram_hold.log 2>&1 || { tail -30 $(CHECK_DIR)/sram_hold.log; exit 1; }
+	grep -m1 "slack" $@
