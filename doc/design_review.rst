@@ -87,3 +87,36 @@ The architecture was reviewed before design work began, from the requirements an
      - serious
      - Units with both coordinates odd go to bank 3 or bank 0 by the parity of (x div 2 + y div 2). The change was reviewed on its own: the three positions with both coordinates odd (A1, B1, B2) of one CU of 16x16 or more still fall in one bank, so the fetch keeps its three read cycles; banks 0 and 3 use half their words.
      - the synthesis cell report (14 macros); ``random`` and ``workload`` runs; the bottom-row copy in every run that crosses a CTU
+
+Margins watched
+---------------
+
+The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5``, which passed the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - limit
+     - run ``r5``
+     - measured by
+   * - list schedule with no spare cycle
+     - 18 cycles after the transfer
+     - 18 cycles on the routed netlist; throughput 4,000 (4x4) and 3,953 (8x8) pairs per 1,000 cycles
+     - gate-level workload of the sign-off
+   * - SRAM input hold at FF with the SRAM clock lead
+     - met
+     - +22.1 ps worst, at a CP store input fed through one hold buffer
+     - ``make sram-hold``
+   * - SRAM clock lead inside the skew figure
+     - 80 ps with the SRAM clock pins counted
+     - 64.1 ps at SS (SRAM clock pins 202.1 to 251.5 ps, registers 242.3 to 266.2 ps)
+     - ``make check-clock-tree``
+   * - clock slew of the tree drivers at SS
+     - 60 ps at every tree pin
+     - 56.0 ps worst of 10,986 pins
+     - ``make check-clock-tree``
+   * - floorplan and scan rules on the routed design
+     - the floorplan targets
+     - pass (utilization 62.5% with fill left out, 16 chains)
+     - ``make check-floorplan-final``

@@ -88,7 +88,7 @@ The budgets enter the SDC as follows, where ``budget`` is the figure of the port
    * - ``set_output_delay -min``
      - credit - mean - late
 
-The offsets of the functional mode, measured on the routed design of run r3, in ps:
+The offsets of the functional mode, measured on the routed design of run r5, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -101,66 +101,66 @@ The offsets of the functional mode, measured on the routed design of run r3, in 
      - credit
    * - slow
      - ``core_clk``
-     - 253.990
-     - -25.739
-     - 25.739
-     - 17.147
+     - 251.810
+     - -24.971
+     - 24.973
+     - 16.330
    * - slow
      - ``cfg_clk``
-     - 249.275
-     - -23.181
-     - 23.181
-     - 39.336
+     - 247.500
+     - -22.726
+     - 22.728
+     - 38.665
    * - slow
      - ``byp_clk``
-     - 204.020
-     - -20.381
-     - 20.375
-     - 22.860
+     - 205.936
+     - -20.531
+     - 20.544
+     - 15.391
    * - typical
      - ``core_clk``
-     - 186.057
-     - -14.215
-     - 14.214
-     - 9.344
+     - 185.342
+     - -13.946
+     - 13.949
+     - 13.371
    * - typical
      - ``cfg_clk``
-     - 180.799
-     - -12.021
-     - 12.042
-     - 19.926
+     - 180.694
+     - -11.809
+     - 11.800
+     - 19.545
    * - typical
      - ``byp_clk``
-     - 153.283
-     - -11.720
-     - 11.721
-     - 12.691
+     - 154.850
+     - -11.859
+     - 11.867
+     - 8.709
    * - fast
      - ``core_clk``
-     - 154.171
-     - -13.671
-     - 13.671
-     - 8.823
+     - 154.158
+     - -13.605
+     - 13.604
+     - 13.161
    * - fast
      - ``cfg_clk``
-     - 147.551
-     - -12.133
-     - 12.138
-     - 20.285
+     - 148.019
+     - -11.896
+     - 11.894
+     - 20.119
    * - fast
      - ``byp_clk``
-     - 129.174
-     - -11.194
-     - 11.189
-     - 8.351
+     - 130.663
+     - -11.259
+     - 11.256
+     - 12.047
 
 The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
 
-``make handoff`` times every port under both SDCs on the routed design, in the router's timer, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower, by up to 16.3 ps for ``core_clk``, 6.8 ps for ``cfg_clk`` and 10.8 ps for ``byp_clk`` in the functional mode (33.5 ps for ``core_clk`` in shift). In the functional mode the worst output slack of a clock is at most 8.7 ps lower (``core_clk`` setup at the slow corner). The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
+``make handoff`` times every port under both SDCs on the routed design, in the router's timer, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. In run r5 they were lower by up to 14.5 ps for ``core_clk`` and 6.6 ps for ``cfg_clk`` in the functional mode, and by 39.3 ps for ``core_clk`` in shift; ``byp_clk`` outputs agreed within 0.002 ps. In the functional mode the worst output slack of a clock is at most 8.6 ps lower (``core_clk`` setup at the typical corner). The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
 
-The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. In one run of that timer on the routed DEF of run r3, at the slow corner in the functional mode only, outputs had 7.0 to 7.1 ps (``cfg_clk``), 17.8 to 17.9 ps (``byp_clk``) and 34.4 to 34.8 ps (``core_clk``) more slack under the block's constraints than under the hand-off SDC, and inputs agreed within 0.5 ps. The hand-off SDC is the stricter of the two at the outputs.
+The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. In one run of that timer on the routed DEF of run r3 (not repeated on r5), at the slow corner in the functional mode only, outputs had 7.0 to 7.1 ps (``cfg_clk``), 17.8 to 17.9 ps (``byp_clk``) and 34.4 to 34.8 ps (``core_clk``) more slack under the block's constraints than under the hand-off SDC, and inputs agreed within 0.5 ps. The hand-off SDC is the stricter of the two at the outputs.
 
-The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. At run r3 the inputs agreed within 1.1 ps and the outputs within 4.7 ps. The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 4.6 ps optimistic at the fast one. The check allows 6 ps. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
+The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r5 the inputs agreed within 0.8 ps and the outputs within 4.9 ps. The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 4.7 ps optimistic at the fast one. The check allows 6 ps. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
 
 The offsets belong to one routed database, whose name and SHA-256 stand on the first line of each SDC. They must be regenerated with ``make handoff`` after any change of the clock tree, of the routing or by an ECO, since each of these moves the arrivals and the credit. Make does so whenever the database is newer than the SDC.
 
@@ -176,7 +176,7 @@ The pin order of each edge is kept in doc/pins, one file a side (``amv_north.txt
 
 The table groups the pins of each bus by side and layer. The scan ports stand among the field output pins, each pair over its own slice of the chains, so their spans overlap that of ``fo_data``.
 
-.. pin groups written by scripts/pin_order.py --table from the routed design of run r3
+.. pin groups written by scripts/pin_order.py --table from the routed design of run r5
 .. list-table::
    :header-rows: 1
 
@@ -448,3 +448,10 @@ Signals use M1 to M7. The supply mesh is on M8 (horizontal straps 1.6 um wide) a
 The static drop inside the block is signed off with the supply fed at the bump positions below, and the SoC's own grid drop comes on top of it. Bumps of 16 x 16 um lie on a 40 um grid over the block, VDD and VSS alternating in a checkerboard, with the first VDD bump centred at (20, 20) um from the block's lower-left corner. The rows at y = 20, 60 and 100 um lie on the block (the row at 140 um would overhang its 145.5 um height), which gives 11 VDD and 10 VSS bumps. The feed points are on the M9 straps of each bump's net that lie wholly under the bump, five along each (scripts/bump_sources.py). A different bump grid needs the drop to be judged again.
 
 The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle. These are estimates, since the macros have only abstract views, and every power and drop figure that includes them is an estimate too.
+
+On the sustained workload of the testbench (3,860 ns of the routed netlist at 850 MHz) the block draws 77.5 mW at the typical corner: 55.9 mW in the SRAMs at the budgets above, 3.6 mW in the clock trees and 1.9 mW of leakage (run r5). The static drop at that power is 1.28% on VDD and 1.41% on VSS, against the block's limit of 2% on each rail. Both figures are estimates, since the SRAM power is. The SoC's own drop adds to the block's, so the SoC grid has the remaining share of the chip's budget.
+
+Status
+------
+
+Run r5 (``make signoff`` from a clean checkout at commit 3ff921a) is signed off: the sign-off command ended in SIGNOFF PASS at ``amv``, and the project's own checks passed (clock slew, skew and insertion at every tree pin, Vt and hold-buffer shares, clock layers, floorplan and scan rules on the routed design, the scan shift through all 16 chains, and the four-state reset check). No item is open in the pending list. The figures that rest on the SRAMs' typical-only timing views and on the SRAM power budgets are estimates, as noted above.

@@ -106,6 +106,16 @@ Each run that decided something has a record below. Timing is at the slow corner
      - 0 router, 0 deck
      - 88,947
      - 11,722 um2
+   * - ``r5``
+     - 3ff921a, ``make signoff`` from a clean clone
+     - SIGNOFF PASS
+     - +48.5 ps (sign-off)
+     - 0
+     - +8.6 ps (sign-off, shift at FF)
+     - 0
+     - 0 router, 0 deck
+     - 90,252
+     - 11,823 um2
 
 d1 to d3: power grid on a development netlist
 ---------------------------------------------
@@ -452,3 +462,52 @@ The unread inputs are the reserved header bits 47:34 of the CU descriptor, now l
      - 0
 
 The chains of the four line stores and of CP store 0 were over 80 um and took three buffers. The trunk routing stage found one net, the ``byp_clk`` port to its root buffer (1.93 um of M4 in the first route), and routed it again on M6 and M7. The largest clock slew is now at a leaf buffer's input on a gated tree, 56.0 ps, and the skew grew by 10 ps because the third buffer takes a stage off the line stores' lead; both keep margin to their limits. The scan shift through all 16 chains and the four-state reset check passed on the routed netlist.
+
+r5: SIGNOFF PASS
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone at commit 3ff921a in 64 minutes, 20 of them in synthesis and the flow. The ECO rounds now aimed at 81 ps of data slew; they found 280 pins over it, took two rounds, and ended with none over, at setup +38.0 ps and hold +11.8 ps on the flow's own extraction. The sign-off command ended::
+
+   SIGNOFF PASS amv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The data slew that failed in ``r4`` passed (all 13 electrical items), structure passed with the reserved header bits listed, and the pending list was empty. The run wrote runs/signoff.csv. Its main figures against ``r4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r4
+     - r5
+   * - setup slack, SS, ``func``
+     - +48.9 ps
+     - +48.5 ps
+   * - hold slack, worst (``shift`` at FF)
+     - +8.5 ps
+     - +8.6 ps
+   * - hold slack, ``func`` at FF
+     - +11.6 ps
+     - +11.6 ps
+   * - worst data slew at SS
+     - 92.3 ps (one pin)
+     - within 90 ps
+   * - static drop VDD, VSS
+     - 1.28%, 1.41%
+     - 1.28%, 1.41%
+   * - power, typical corner (SRAMs an estimate)
+     - 77.4 mW
+     - 77.5 mW
+   * - cells after routing, cell area
+     - 88,947, 11,722 um2
+     - 90,252, 11,823 um2
+   * - hold buffers, share of cell area
+     - 5.6%
+     - 6.4%
+
+The project's own checks of ``make signoff`` all passed, and the two that were added after ``r4`` were run in the same build after it: the floorplan and scan rules on the routed design (utilization 62.5% with fill left out), and the worst SRAM input hold at FF, +22.1 ps at ``u_cp_store0.u_macro/wd_in[171]``, where the CP store's three-buffer clock chain arrives 15.6 ps after the launching flop's gated clock under the hold derates, so the long chains have no lead left there, and the path takes one hold buffer. The 50 ps hold time of the SRAM model dominates that check. ``make handoff`` then built every view, read each Liberty view back against the routed design (inputs within 0.8 ps, outputs within 4.9 ps, against 6 ps), checked the stand-alone SDCs port by port and wrote the reports. Excerpts: runs/r5_signoff.txt (the sign-off summary), runs/r5_timing.txt, runs/r5_transition.txt, runs/r5_ir.txt, runs/r5_clock_layers.txt, and the drop maps:
+
+.. list-table::
+
+   * - .. image:: r5_ir_VDD.png
+     - .. image:: r5_ir_VSS.png
+
+The hand-off timing excerpts come from the project's own sessions with the router's extraction, which reads setup 10 ps lower than the sign-off (+38.1 ps against +48.5 ps at SS); the sign-off figures are the ones signed off.
