@@ -587,6 +587,8 @@ The drop was measured by the sign-off command on the routed database of run ``r3
      - 1.26%
      - 1.35%
 
+The flow builds the last grid with M9 straps of 1.92 um, inside the 2 um width limit of M9. On the routed design of run ``r5`` it gave 1.28% on VDD and 1.41% on VSS, worst at CP store 0 and at field reference bank 3.
+
 Clock trees
 ~~~~~~~~~~~
 
