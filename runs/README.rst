@@ -511,3 +511,8 @@ The project's own checks of ``make signoff`` all passed, and the two that were a
      - .. image:: r5_ir_VSS.png
 
 The hand-off timing excerpts come from the project's own sessions with the router's extraction, which reads setup 10 ps lower than the sign-off (+38.1 ps against +48.5 ps at SS); the sign-off figures are the ones signed off.
+
+Release 1.0
+-----------
+
+``make signoff`` ran from a clean clone at commit eea010b, the commit that recorded ``r5``, in 68 minutes, alongside the ``--release`` run below. It ended in SIGNOFF PASS at ``amv`` with 29 checks passed (the record check found the 19 figures of runs/signoff.csv within 2%), and every project check of the target passed in the same run, the two added after ``r4`` included. Its figures equal those of ``r5``. ``signoff run signoff/amv.toml --release`` on the build of ``r5``, with the checkout at eea010b, also ended in SIGNOFF PASS with 29 checks passed, in 57 minutes. Summary lines: runs/release_1.0_make_signoff.txt and runs/release_1.0_signoff.txt.
