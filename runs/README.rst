@@ -461,7 +461,7 @@ The unread inputs are the reserved header bits 47:34 of the CU descriptor, now l
      - 174
      - 0
 
-The chains of the four line stores and of CP store 0 were over 80 um and took three buffers. The trunk routing stage found one net, the ``byp_clk`` port to its root buffer (1.93 um of M4 in the first route), and routed it again on M6 and M7. The largest clock slew is now at a leaf buffer's input on a gated tree, 56.0 ps, and the skew grew by 10 ps because the third buffer takes a stage off the line stores' lead; both keep margin to their limits. The scan shift through all 16 chains and the four-state reset check passed on the routed netlist.
+A first form of the trunk stage, in a test route before ``r4``, destroyed the wires of all 93 trunk nets and routed them again with M6 as the lowest layer. The router then moved signal wires onto M6 and M7 around them and stood at 7,939 violations (6,306 shorts) after five passes, so the run was stopped. The stage now takes only the nets that the clock-layer check lists. The chains of the four line stores and of CP store 0 were over 80 um and took three buffers. The trunk routing stage found one net, the ``byp_clk`` port to its root buffer (1.93 um of M4 in the first route), and routed it again on M6 and M7. The largest clock slew is now at a leaf buffer's input on a gated tree, 56.0 ps, and the skew grew by 10 ps because the third buffer takes a stage off the line stores' lead; both keep margin to their limits. The scan shift through all 16 chains and the four-state reset check passed on the routed netlist.
 
 r5: SIGNOFF PASS
 ----------------
