@@ -79,7 +79,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   repair_timing -setup -setup_margin $setup_margin
   set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $dont_use_cells
   detailed_placement

@@ -86,7 +86,11 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/9_cts.odb: flow/cts.tcl $(FLOW_DIR)/8_detail.odb $(FLOW_SDC)
 	$(call flow_stage,cts)
 
-$(FLOW_DIR)/10_repair.odb: flow/repair.tcl flow/repair_shift.tcl $(FLOW_DIR)/9_cts.odb constraints/amv_shift.sdc
+# scan chains in the order of the clock leaves
+$(FLOW_DIR)/9_reorder.odb: flow/reorder.tcl $(FLOW_DIR)/9_cts.odb
+	$(call flow_stage,reorder)
+
+$(FLOW_DIR)/10_repair.odb: flow/repair.tcl flow/repair_shift.tcl $(FLOW_DIR)/9_reorder.odb constraints/amv_shift.sdc
 	$(call flow_stage,repair)
 	$(call flow_stage,repair_shift)
 
@@ -206,3 +210,18 @@ $(FLOW_DIR)/routed.png: flow/image_routed.tcl $(FLOW_DIR)/final.def
 # floorplan and scan rules on the routed design
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.rpt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt
+
+# cell area by kind and by the step that put each repeater in, at every saved stage
+AREA_STAGES = 5_scan 6_place 7_stitch 8_detail 9_cts 9_reorder 10_repair 11_groute 13_eco final
+AREA_DIR = $(FLOW_DIR)/area
+
+.PHONY: area-breakdown
+area-breakdown: $(AREA_DIR)/breakdown.rst
+
+$(AREA_DIR)/%.txt: scripts/area_breakdown.tcl | $(FLOW_DIR)/%.odb
+	mkdir -p $(AREA_DIR)
+	DESIGN=$(FLOW_DIR)/$*.odb REPORT=$@ $(PNR) scripts/area_breakdown.tcl > $(AREA_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(AREA_DIR)/$*.log; exit 1; }
+
+$(AREA_DIR)/breakdown.rst: scripts/area_table.py $(foreach stage,$(AREA_STAGES),$(AREA_DIR)/$(stage).txt)
+	python3 scripts/area_table.py $(foreach stage,$(AREA_STAGES),$(stage)=$(AREA_DIR)/$(stage).txt) --out $@

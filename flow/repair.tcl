@@ -8,7 +8,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $build/9_cts.odb
+read_db $build/9_reorder.odb
 
 # constraints again behind the tree
 # Port budgets now count from the mean register arrival of each clock.
@@ -38,7 +38,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold cells come from the LVT library alone, since a faster cell buys less
 # delay for its area and adds to the SLVT count.
 set_dont_use [concat $dont_use_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_cells
 

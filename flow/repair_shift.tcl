@@ -22,7 +22,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 
 estimate_parasitics -placement
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -516,3 +516,316 @@ Release 1.0
 -----------
 
 ``make signoff`` ran from a clean clone at commit eea010b, the commit that recorded ``r5``, in 68 minutes, alongside the ``--release`` run below. It ended in SIGNOFF PASS at ``amv`` with 29 checks passed (the record check found the 19 figures of runs/signoff.csv within 2%), and every project check of the target passed in the same run, the two added after ``r4`` included. Its figures equal those of ``r5``. ``signoff run signoff/amv.toml --release`` on the build of ``r5``, with the checkout at eea010b, also ended in SIGNOFF PASS with 29 checks passed, in 57 minutes. Summary lines: runs/release_1.0_make_signoff.txt and runs/release_1.0_signoff.txt.
+
+b1: cell area of release 1.0 by kind and by step
+------------------------------------------------
+
+The routed block of release 1.0 has 11,823 um2 of standard cells without taps, against 7,826 um2 after synthesis. ``make area-breakdown`` (``scripts/area_breakdown.tcl`` on each saved database, ``scripts/area_table.py`` for the table) counts the area by kind and the repeaters by the step that put them in, read from the instance names that each step gives. The table below was written from the release 1.0 build at eea010b, whose sign-off figures equal those of run ``r5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - um2 (cells)
+     - 5_scan
+     - 6_place
+     - 7_stitch
+     - 8_detail
+     - 9_cts
+     - 10_repair
+     - 11_groute
+     - 13_eco
+     - final
+   * - flops
+     - 3,753 (10,294)
+     - 3,755 (10,294)
+     - 3,755 (10,294)
+     - 3,821 (10,294)
+     - 3,822 (10,294)
+     - 3,822 (10,294)
+     - 3,822 (10,294)
+     - 3,822 (10,294)
+     - 3,822 (10,294)
+   * - logic
+     - 4,101 (31,267)
+     - 3,968 (31,267)
+     - 3,968 (31,267)
+     - 3,970 (31,611)
+     - 3,970 (31,611)
+     - 4,009 (31,702)
+     - 4,020 (31,702)
+     - 4,020 (31,702)
+     - 4,020 (31,702)
+   * - repeaters
+     - 708 (14,283)
+     - 2,861 (37,219)
+     - 2,908 (37,677)
+     - 3,023 (37,818)
+     - 3,114 (38,153)
+     - 3,502 (42,844)
+     - 3,725 (44,759)
+     - 3,968 (47,973)
+     - 3,968 (47,973)
+   * - ties
+     - 0 (1)
+     - 0 (1)
+     - 0 (1)
+     - 12 (283)
+     - 12 (283)
+     - 12 (283)
+     - 12 (283)
+     - 12 (283)
+     - 12 (283)
+   * - taps
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+     - 155 (5,309)
+   * - repeaters by step: clock
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 91 (335)
+     - 91 (335)
+     - 91 (335)
+     - 91 (335)
+     - 91 (335)
+   * - repeaters by step: hold
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 343 (4,273)
+     - 514 (6,032)
+     - 761 (9,229)
+     - 761 (9,229)
+   * - repeaters by step: limits
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 248 (2,137)
+     - 248 (2,137)
+     - 246 (2,123)
+     - 264 (2,279)
+     - 266 (2,296)
+     - 266 (2,296)
+   * - repeaters by step: port
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 83 (1,116)
+     - 84 (1,116)
+     - 85 (1,116)
+     - 85 (1,116)
+   * - repeaters by step: rebuilt
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 22 (497)
+     - 22 (497)
+     - 25 (547)
+     - 25 (547)
+     - 25 (547)
+     - 25 (547)
+   * - repeaters by step: scan_enable
+     - 0 (0)
+     - 0 (0)
+     - 47 (458)
+     - 114 (443)
+     - 114 (443)
+     - 107 (415)
+     - 107 (415)
+     - 107 (415)
+     - 107 (415)
+   * - repeaters by step: synthesis
+     - 708 (14,283)
+     - 568 (11,897)
+     - 568 (11,897)
+     - 533 (11,059)
+     - 533 (11,059)
+     - 531 (10,910)
+     - 536 (10,910)
+     - 536 (10,910)
+     - 536 (10,910)
+   * - repeaters by step: timing
+     - 0 (0)
+     - 2,294 (25,322)
+     - 2,294 (25,322)
+     - 2,106 (23,682)
+     - 2,106 (23,682)
+     - 2,076 (23,125)
+     - 2,104 (23,125)
+     - 2,099 (23,125)
+     - 2,099 (23,125)
+   * - hold buffers ending at: flop_data
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 84 (982)
+     - 139 (1,607)
+     - 203 (2,461)
+     - 203 (2,461)
+   * - hold buffers ending at: logic
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 25 (303)
+     - 31 (351)
+     - 33 (372)
+     - 33 (372)
+   * - hold buffers ending at: logic+scan_input
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (1)
+     - 5 (65)
+     - 14 (187)
+     - 14 (187)
+   * - hold buffers ending at: output_port
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (1)
+     - 0 (1)
+     - 0 (1)
+     - 0 (1)
+   * - hold buffers ending at: scan_input
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 221 (2,818)
+     - 325 (3,813)
+     - 492 (5,959)
+     - 492 (5,959)
+   * - hold buffers ending at: sram_input
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 0 (0)
+     - 13 (168)
+     - 15 (195)
+     - 19 (249)
+     - 19 (249)
+   * - cell area without taps
+     - 8,562
+     - 10,584
+     - 10,631
+     - 10,826
+     - 10,918
+     - 11,345
+     - 11,580
+     - 11,823
+     - 11,823
+
+Of the 4,000 um2 that the layout adds, 2,022 um2 come from the timing-driven global placement (``timing``: 25,322 repeaters, less 140 um2 of synthesis repeaters and logic that it sizes down), 195 um2 from the repair after placement (``limits``, 2,137 repeaters for slew), 91 um2 from the clock trees, 83 um2 from the port buffers and 761 um2 from hold repair in three stages (343 after the tree, 171 at global route, 247 in the ECO rounds). The flops are at their smallest size but for 2,600 of 10,294. The synthesis repeaters (536 um2) are the inverters behind the full adders' inverted outputs and behind the scan flops' QN.
+
+The largest trees of repeaters by their root: the ``scan_en`` tree (654 repeaters, 164 um2, 10,289 loads), the fetch's ``phase`` bits (70 and 54 repeaters, up to 1,268 loads each), the field builder's tag and sub-block size (55 and 43), the builder's step bits and the wide CU register (up to 51 each), and the select and enable nets of the wide registers (about 40 each, 500 to 650 loads). By length, 1 to 4 loads farther than 50 um from their driver take 9,327 repeaters (934 um2). Of the ``timing`` repeaters, about 4,700 stand on the pass-through, whose four segments a bit are about 70 um long each, and 2,162 on the SRAM write data (``wd_in``). Placed without any repair in global placement, the same netlist misses setup by 359 ps (TNS -127 ns) and has 6,601 nets over the 90 ps slew at SS, 3,620 of them nets of one or two loads over 30 um long driven by x1 cells; with the extraction rules in place of the wire values, 6,969 nets and -453 ps. The repeaters are therefore what the slew limit and the long wires of this floorplan need under the flow's estimates, not a fault of the estimates.
+
+Hold buffers by the pin at the end of their chain: 5,959 end at a scan input (``SI``), 187 at a scan input and logic, 2,461 at a flop's ``D``, 372 at logic and 249 at an SRAM input. On the scan inputs, read on the routed database of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift from one flop to the next
+     - hops
+     - hold buffers
+   * - same leaf buffer of the clock tree
+     - 5,875
+     - 11
+   * - same clock gate, another leaf buffer
+     - 2,358
+     - 1,912
+   * - behind another clock gate (or none)
+     - 2,030
+     - 4,188
+
+The chains were stitched by place before the tree was built, so 4,388 shifts change leaf buffer, and a shift between two clock gates' branches needs two hold buffers on average. Of the hold buffers on ``D``, 700 are on the pass-through's first stage and 666 on the intake's CU register, both behind input ports whose hold budget is 0, and 692 on the builder's gated registers (``cu`` and ``stored``). The ECO rounds of release 1.0 found 27 ends between 8.8 and 10 ps of hold slack and inserted 1,899 hold buffers for them, because the repair also padded ends that already met its 10 ps margin.
+
+t1: scan chains in leaf order and hold repair of failing ends only
+------------------------------------------------------------------
+
+Two changes, both from the breakdown above. A new flow stage after the clock tree (``flow/reorder.tcl``, ``9_reorder.odb``) stitches each chain again, in the same flops, length and ports: the flops of one leaf buffer follow each other, by nearest neighbour, and the leaves follow the order of the first stitch. On the tree of release 1.0 it took the changes of leaf along the chains from 4,388 to 420 and left 176 repeaters that fed only moved scan inputs, which it removes. Every hold repair now pads only the ends that miss its margin (``-hold_missed_only``).
+
+Run ``t1`` is the release 1.0 flow with these two changes and with area recovery after the tree and at global route (below, ``t2``). Figures of the flow's own timer, not of the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r5)
+     - t1 global route
+     - t1 after ECO
+   * - cell area without taps
+     - 11,580 (route), 11,823 (ECO)
+     - 11,128 um2
+     - 11,131 um2
+   * - hold buffers
+     - 6,032 (route), 9,229 (ECO)
+     - 1,987
+     - 2,022 (167 um2)
+   * - setup at SS, flow's timer
+     - +31.7 ps (route), +38.0 ps (ECO)
+     - +16.1 ps
+     - +22.0 ps
+   * - hold at FF, func, flow's timer
+     - +10.0 ps, +11.8 ps
+     - +10.0 ps
+     - +9.9 ps
+
+The hold buffers fell from 9,229 to 2,022 and the cell area by 692 um2 (5.9%). The ECO rounds inserted 35 hold buffers in place of 3,197. The setup slack is lower because of the area recovery of ``t2``, which the flow does not keep; the sign-off was not run on ``t1``.
+
+t2: area and power recovery before routing, and RVT cells
+---------------------------------------------------------
+
+``repair_timing -recover_power`` after the setup repair of the tree stage (aim +55 ps) and of the global route stage (aim +30 ps) was run in ``t1`` and, without the chain order, in ``t2a``. At global route it saved 15 um2 of logic and 10 um2 of repeaters against release 1.0, raised the SLVT area from 206 to 612 um2, and left +16 ps of setup where release 1.0 had +31.7 ps; it is not kept. In ``t2c`` the RVT libraries were read in every stage as well: recovery moved 63,031 cells to RVT, but the placement's repair then built with the slower cells and added 4,600 repeaters, the SLVT cells rose to 12,847, and the setup slack at global route fell to +8.3 ps. A third form, ``t2d``, read the RVT libraries in every stage but barred them from all repairs but hold: the placement's repair then ended 9 ps short of the clock at the detailed placement stage (release 1.0: +51.4 ps) with no RVT cell placed, so reading the libraries alone changed the placement's repair. The form under trial reads the RVT libraries only in the ECO stage, where a last recovery on extracted wires moves cells with setup slack over +36 ps to their RVT twin, which has the same outline and pins. Its sign-off has not been run.
+
+t3: placement density, price of period and synthesis with the floorplan
+-----------------------------------------------------------------------
+
+Global placement alone was run from the same scan netlist with other settings; the area that its repair added (two passes) and its last slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - repair area
+     - worst slack
+   * - density 0.62 (release 1.0)
+     - 1,976 um2
+     - +31 ps
+   * - density 0.55
+     - 2,051 um2
+     - +16 ps
+   * - density 0.70
+     - 1,920 um2
+     - +12 ps
+   * - density 0.78
+     - 1,861 um2
+     - -17 ps
+   * - ``set_opt_config -spend_slack 1``
+     - 1,949 um2
+     - +7 ps
+   * - ``set_opt_config -area_per_period 0.5``
+     - 1,967 um2
+     - +15 ps
+
+No setting saves more than 6% of that area without giving away the slack. Synthesis was then given the floorplan as DEF, once with the die, macros and pins (``read_def``) and once with the registers at their places after the detailed placement (``read_def -placement``): the netlists had 56,239 and 55,564 cells, and after the detailed placement 10,694 and 10,716 um2 of cells, against 10,678 um2 for the netlist of release 1.0 in the same scripts (those of ``t2d``), and with +49 and +46 ps of setup where that netlist ended 9 ps short. Synthesis that sees the floorplan does not shrink the placement's repair, since global placement takes the inner buffers out and buffers again for the same long wires; whether its better slack can be turned into area by a later recovery was not run.
