@@ -829,3 +829,40 @@ Global placement alone was run from the same scan netlist with other settings; t
      - +15 ps
 
 No setting saves more than 6% of that area without giving away the slack. Synthesis was then given the floorplan as DEF, once with the die, macros and pins (``read_def``) and once with the registers at their places after the detailed placement (``read_def -placement``): the netlists had 56,239 and 55,564 cells, and after the detailed placement 10,694 and 10,716 um2 of cells, against 10,678 um2 for the netlist of release 1.0 in the same scripts (those of ``t2d``), and with +49 and +46 ps of setup where that netlist ended 9 ps short. Synthesis that sees the floorplan does not shrink the placement's repair, since global placement takes the inner buffers out and buffers again for the same long wires; whether its better slack can be turned into area by a later recovery was not run.
+
+t4: the flow of commit c838ac4 to the routed block
+--------------------------------------------------
+
+The flow with the chain order and the hold repair of ``t1``, without any area recovery, was run from the synthesized netlist of release 1.0 to the GDS (``make route``). The stage after the tree again took the changes of leaf along the chains from 4,388 to 420. Figures of the flow's own timer and of ``make area-breakdown``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r5)
+     - t4
+   * - cell area without taps
+     - 11,823 um2
+     - 11,224 um2 (-5.1%)
+   * - repeaters
+     - 3,968 um2 (47,973)
+     - 3,395 um2 (40,952)
+   * - hold buffers
+     - 9,229 (761 um2)
+     - 2,022 (166 um2)
+   * - hold buffers ending at a scan input
+     - 6,146
+     - 312
+   * - setup at SS after the ECO rounds, flow's timer
+     - +38.0 ps
+     - +50.3 ps
+   * - hold at FF, func, after the ECO rounds, flow's timer
+     - +11.8 ps
+     - +9.5 ps
+   * - hold buffers inserted by the ECO rounds
+     - 3,197
+     - 35
+
+The hold buffers that remain end at flops' ``D`` (1,296, most behind the input ports and the builder's gated registers), logic (305), scan inputs (312) and SRAM inputs (109). The ends now sit at the repair's 10 ps margin, so the flow reads 9.5 ps after the last round where release 1.0 read 11.8 ps.
+
+In a trial of the same flow with the RVT libraries read in the ECO stage (``t2e``), the power recovery at the end of the stage swapped cells to their RVT twins without a new route, since the outlines and pins are equal; the extraction that followed then found 634 nets whose metal no longer reached all their pins and kept no parasitics (``RCX-0577``), so a swap of library on a routed cell does not keep its wires in this flow. That recovery stays out of the flow until the swap keeps the connections or the touched nets are routed again.
