@@ -61,26 +61,36 @@ proc scan_loads {net} {
   return $found
 }
 
-# the repeater whose input a chain's last flop drives, on the way to scan_out
+# the first pin on the way from the chain's last flop to scan_out that serves
+# scan_out alone: the input of the repeater nearest to the flop whose output
+# reaches nothing but the port. A repeater that repair shared between scan_out
+# and the flop's other loads is not moved, since its other loads would follow.
 proc scan_out_tap {port} {
   set net [$port getNet]
+  set tap NULL
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       error "[$port getName] has no driver"
     }
     set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      break
+    }
     if {![is_repeater $inst]} {
       error "[$port getName] is driven by [$inst getName], not by a repeater"
     }
-    set input [$inst findITerm A]
-    set source [driver_of [$input getNet]]
-    if {$source ne "NULL" && [string match SDF* [[[$source getInst] getMaster] getName]]} {
-      return $input
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads != 1} {
+      break
     }
-    set net [$input getNet]
+    set tap [$inst findITerm A]
+    set net [$tap getNet]
   }
-  error "no flop found behind [$port getName]"
+  if {$tap eq "NULL"} {
+    error "no repeater serves [$port getName] alone"
+  }
+  return $tap
 }
 
 # the clock leaf of a flop: the cell that drives its clock pin
@@ -131,7 +141,10 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
   }
   set last [driver_of [$tap getNet]]
-  if {[llength $order] == 0 || [$last getInst] ne [lindex $order end]} {
+  while {$last ne "NULL" && [is_repeater [$last getInst]]} {
+    set last [driver_of [[[$last getInst] findITerm A] getNet]]
+  }
+  if {[llength $order] == 0 || $last eq "NULL" || [$last getInst] ne [lindex $order end]} {
     error "chain $index does not end at the flop that drives scan_out\[$index\]: [llength $order] traced, last [[lindex $order end] getName], tap [[$tap getInst] getName] behind [[$last getInst] getName]"
   }
 
