@@ -866,3 +866,16 @@ The flow with the chain order and the hold repair of ``t1``, without any area re
 The hold buffers that remain end at flops' ``D`` (1,296, most behind the input ports and the builder's gated registers), logic (305), scan inputs (312) and SRAM inputs (109). The ends now sit at the repair's 10 ps margin, so the flow reads 9.5 ps after the last round where release 1.0 read 11.8 ps.
 
 In a trial of the same flow with the RVT libraries read in the ECO stage (``t2e``), the power recovery at the end of the stage swapped cells to their RVT twins without a new route, since the outlines and pins are equal; the extraction that followed then found 634 nets whose metal no longer reached all their pins and kept no parasitics (``RCX-0577``), so a swap of library on a routed cell does not keep its wires in this flow. That recovery stays out of the flow until the swap keeps the connections or the touched nets are routed again.
+
+The sign-off command was run on ``t4`` with ``--only slack,electrical,power``:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 718 s
+    PASS  slack        36 of 36 items passed, 719 s
+    figures: period_ns=1.176 setup_slack_ns=0.05976 hold_slack_ns=0.008589
+    ERROR power        0 of 1 items passed, 416 s
+            error run: the workload test=workload fails on the final netlist: BENCH FAIL byp edge 31:
+            byp_out_data differs from the word in three cycles before
+
+Setup at SS was +59.8 ps (release 1.0: +48.5 ps) and the worst hold +8.6 ps, at FF on an SRAM input (``u_cp_store1.u_macro/wd_in[197]``). The largest slew was 73.0 ps. The workload failed on the routed netlist because of a fault in the reorder stage. The stage found the pin to move for a chain's end by walking back from ``scan_out`` to the first repeater that the last flop drove. On the two pass-through chains that repeater was one that repair had shared between ``scan_out`` and the flop's own loads, and moving its input moved those loads to another flop. The stage now moves only the input of the repeater nearest the flop whose output reaches nothing but ``scan_out``. On the clock tree of release 1.0, the inputs that the stage changes, other than scan inputs, are then 15 repeaters, all on the way to a ``scan_out`` port. The check that ``make test`` runs on the placed netlist comes before this stage, so it could not have found the fault. The sign-off's equivalence of the final netlist (``equiv``, ``rtl``) would have found it, but it was not part of this partial run.
