@@ -49,13 +49,14 @@ proc extract {} {
 }
 
 proc violations {} {
+  global eco_hold_floor
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   unset_case_analysis [get_ports scan_en]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
   puts [format "eco: setup %.1f ps, hold %.1f ps, slew and load misses %d" $setup $hold $limits]
-  return [expr {$setup < 0 || $hold < 0 || $limits > 0}]
+  return [expr {$setup < 0 || $hold < $eco_hold_floor || $limits > 0}]
 }
 
 extract

@@ -112,8 +112,12 @@ set hold_margin 10
 set setup_margin 0
 
 # routing
-set eco_rounds 2
+set eco_rounds 3
 set eco_data_slew 81
+# Hold repair pads only the ends that miss its margin, so they sit at the margin
+# and lose a few ps when their wires are routed again; a round that leaves the
+# extracted hold under this floor is followed by another.
+set eco_hold_floor 9.5
 set filler_cells {}
 foreach vt {L SL} {
   foreach master {FILLERxp5 FILLER} {
