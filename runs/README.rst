@@ -879,3 +879,37 @@ The sign-off command was run on ``t4`` with ``--only slack,electrical,power``:
             byp_out_data differs from the word in three cycles before
 
 Setup at SS was +59.8 ps (release 1.0: +48.5 ps) and the worst hold +8.6 ps, at FF on an SRAM input (``u_cp_store1.u_macro/wd_in[197]``). The largest slew was 73.0 ps. The workload failed on the routed netlist because of a fault in the reorder stage. The stage found the pin to move for a chain's end by walking back from ``scan_out`` to the first repeater that the last flop drove. On the two pass-through chains that repeater was one that repair had shared between ``scan_out`` and the flop's own loads, and moving its input moved those loads to another flop. The stage now moves only the input of the repeater nearest the flop whose output reaches nothing but ``scan_out``. On the clock tree of release 1.0, the inputs that the stage changes, other than scan inputs, are then 15 repeaters, all on the way to a ``scan_out`` port. The check that ``make test`` runs on the placed netlist comes before this stage, so it could not have found the fault. The sign-off's equivalence of the final netlist (``equiv``, ``rtl``) would have found it, but it was not part of this partial run.
+
+t5 and t6: the corrected reorder stage and the ECO hold floor
+-------------------------------------------------------------
+
+Run ``t5`` repeated ``t4`` from the clock tree with the corrected reorder stage (commit 0e43014). Its ECO rounds stopped after one round at +6.5 ps of extracted hold. They had padded only the failing ends, to 10 ps, and those ends lost 3.5 ps when their wires were routed again. Nothing asked for a second round, because a round followed only a hold below 0. The rounds now go on, up to three, while the extracted hold is under 9.5 ps (commit 99a20a7). Run ``t6`` repeated the ECO stage of ``t5`` with that rule, and its second round ended at +10.0 ps.
+
+Partial sign-off runs (summary lines in runs/t6_signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r5)
+     - t5 / t6
+   * - setup at SS, func (sign-off)
+     - +48.5 ps
+     - +50.7 ps (t6)
+   * - hold, worst of both modes and three corners (sign-off)
+     - +8.6 ps
+     - +8.4 ps (t6, FF, ``u_cp_store1.u_macro/wd_in[197]``)
+   * - slew, capacitance, port buffers (sign-off)
+     - pass
+     - pass, largest data slew 79.1 ps at SS (t6)
+   * - workload power, typical corner (sign-off)
+     - 77.5 mW
+     - 77.06 mW (t5): combinational 9.00 mW against 9.37, sequential 8.55 against 8.59, clock 3.58 against 3.59, SRAMs 55.94 (estimate)
+   * - leakage
+     - 1.94 mW
+     - 1.93 mW (t5)
+   * - cell area without taps (flow)
+     - 11,823 um2
+     - 11,204 um2 (t6), hold buffers 1,990 (164 um2)
+
+The workload now passes on the routed netlist. The area is 5.2% below release 1.0, against a target of 10%. The power is 0.43 mW below, against a target of 2.5 mW. The remaining power is in the SRAMs (55.9 mW, fixed by the specification's budgets), in the flops' clock pins and in the clock tree. The only large lever left that this flow can reach is leakage through RVT cells, whose recovery on the routed design broke wires (``t2e``). The other sign-off checks were not run on ``t5`` or ``t6``.
