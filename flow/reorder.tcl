@@ -168,6 +168,14 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set previous_leaf $leaf
   }
 
+  # The chain keeps its last flop, so the way from it to scan_out stays as
+  # repair built it: that way can hold repeaters and inverters that the flop's
+  # other loads share. Its leaf comes last, and the flop last within it.
+  set last_flop [lindex $order end]
+  set last_leaf [leaf_of $last_flop]
+  set leaves [concat [lsearch -all -inline -not -exact $leaves $last_leaf] [list $last_leaf]]
+  set members($last_leaf) [lsearch -all -inline -not -exact $members($last_leaf) $last_flop]
+
   # within a leaf, nearest neighbour from where the chain enters it
   set here [centre [lindex $order 0]]
   set new_order {}
@@ -193,6 +201,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
       set here [centre $inst]
     }
   }
+  lappend new_order $last_flop
   incr new_cross [expr {[llength $leaves] - 1}]
 
   # stitch again: each scan input on the net of its predecessor's QN pin
@@ -208,9 +217,8 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
     set previous [[$inst findITerm QN] getNet]
   }
-  if {[$tap getNet] ne $previous} {
-    $tap disconnect
-    $tap connect $previous
+  if {[lindex $new_order end] ne $last_flop} {
+    error "chain $index: the last flop moved"
   }
   puts $report "chain $index $chain_clock($index) [llength $new_order] [[lindex $new_order 0] getName] [[lindex $new_order end] getName]"
   puts [format "reorder: chain %2d, %5d flops on %3d leaves" $index [llength $new_order] [llength $leaves]]
