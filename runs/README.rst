@@ -913,3 +913,51 @@ Partial sign-off runs (summary lines in runs/t6_signoff.txt):
      - 11,204 um2 (t6), hold buffers 1,990 (164 um2)
 
 The workload now passes on the routed netlist. The area is 5.2% below release 1.0, against a target of 10%. The power is 0.43 mW below, against a target of 2.5 mW. The remaining power is in the SRAMs (55.9 mW, fixed by the specification's budgets), in the flops' clock pins and in the clock tree. The only large lever left that this flow can reach is leakage through RVT cells, whose recovery on the routed design broke wires (``t2e``). The other sign-off checks were not run on ``t5`` or ``t6``.
+
+The scan shift simulation on the routed netlist of ``t6`` (``make check-scan-final``) then failed on one chain::
+
+    FAIL chain 10 (byp_clk): data leaves inverted after 770 flops, expected true
+
+The corrected stage of ``t5`` gave a chain a new last flop, and joined that flop's QN net to the first repeater on the way to ``scan_out`` that served the port alone. On chain 10 the way from the old last flop began with an inverter that the flop's functional loads shared, so the new end skipped it and the chain's output turned over. The stage now keeps each chain's last flop in place: that leaf's flops come last, and the way to ``scan_out`` is not touched. On the tree of release 1.0, the changed stage (commit 46e4b30) alters no input pin but the scan inputs, apart from the 176 idle repeaters that it removes. The chain order is otherwise the same, with 420 changes of leaf.
+
+t7: the flow of commit 46e4b30
+------------------------------
+
+Run ``t7`` repeated ``t6`` from the clock tree with the stage that keeps each chain's last flop. Three checks were run on its routed design:
+
+- ``make check-scan-final``: the scan shift simulation passed on all 16 chains.
+- The floorplan and scan check on the routed DEF passed.
+- ``signoff run --only slack,electrical,power``: all three passed (summary lines in runs/t7_signoff.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r5)
+     - t7
+   * - setup at SS, func (sign-off)
+     - +48.5 ps
+     - +63.7 ps
+   * - hold, worst of both modes and three corners (sign-off)
+     - +8.6 ps
+     - +10.0 ps (FF, a scan input)
+   * - largest data slew at SS (sign-off)
+     - under 90 ps
+     - 73.8 ps
+   * - workload power, typical corner (sign-off)
+     - 77.49 mW
+     - 76.99 mW
+   * - combinational, sequential, clock, leakage
+     - 9.37, 8.59, 3.59, 1.94 mW
+     - 8.93, 8.54, 3.58, 1.94 mW
+   * - cell area without taps (flow)
+     - 11,823 um2
+     - 11,153 um2 (-5.7%)
+   * - hold buffers (flow)
+     - 9,229 (761 um2)
+     - 2,027 (167 um2), 308 of them on scan inputs
+   * - ECO rounds
+     - 2, +11.8 ps hold in the flow
+     - 2, +10.1 ps hold in the flow
+
+The rest of the sign-off (clock tree, IR drop, DRC, LVS, equivalence, gate-level simulation and the others) was not run on ``t7``.
