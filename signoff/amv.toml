@@ -89,3 +89,12 @@ reason = "accesses are aligned 32-bit words, so address bits 1:0 are not decoded
 what = "unread_input"
 names = ["ci_data[34]", "ci_data[35]", "ci_data[36]", "ci_data[37]", "ci_data[38]", "ci_data[39]", "ci_data[40]", "ci_data[41]", "ci_data[42]", "ci_data[43]", "ci_data[44]", "ci_data[45]", "ci_data[46]", "ci_data[47]"]
 reason = "bits 47:34 of the CU descriptor header are reserved and written as 0 (Peppermint-AMV interface, CU descriptor)"
+
+# area and power aims of release 1.1, on the workload and SRAM estimates of release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 10640
+
+[[goal]]
+figure = "power_mw"
+max = 75.0
