@@ -118,4 +118,22 @@ handoff-reports-bad:
 	$(call expect_failure,python3 scripts/ir_map.py tests/cases/ir_bad.csv $(IR_BAD_OPTIONS),tests/cases/ir_bad.expected)
 	$(call expect_failure,DESIGN=tests/cases/pin_order_stale.def SDC=tests/cases/handoff_bad.sdc MODE=func CORNER=slow \
 	  TIMING=$(CHECK_DIR)/handoff_bad.rpt THREADS=$(THREADS) $(PNR) scripts/handoff_reports.tcl,tests/cases/handoff_bad.expected)
+	$(call expect_failure,python3 scripts/compare_signoff_ports.py --project tests/cases/signoff_ports/project \
+	  --handoff tests/cases/signoff_ports/handoff_bad --summary $(CHECK_DIR)/signoff_ports_bad.txt,tests/cases/signoff_ports_bad.expected)
 	@echo "each hand-off script fails on its bad input as expected"
+
+# port slacks in the sign-off timer under the project constraints and under the hand-off SDCs,
+# on the routed design; slack only, so that each run takes minutes. A verdict other than
+# pass is printed, not taken as a failure: the comparison fails on any missing report.
+SIGNOFF_COMPARE_DIR = build/signoff_compare
+
+.PHONY: signoff-timer-compare
+signoff-timer-compare: $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc
+	mkdir -p $(SIGNOFF_COMPARE_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_COMPARE_DIR)/project > $(SIGNOFF_COMPARE_DIR)/project.log 2>&1; \
+	  echo "project constraints: exit $$?"; tail -3 $(SIGNOFF_COMPARE_DIR)/project.log
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_COMPARE_DIR)/handoff \
+	  -D func_sdc=$(VIEWS_DIR)/amv_func.sdc -D shift_sdc=$(VIEWS_DIR)/amv_shift.sdc > $(SIGNOFF_COMPARE_DIR)/handoff.log 2>&1; \
+	  echo "hand-off SDC: exit $$?"; tail -3 $(SIGNOFF_COMPARE_DIR)/handoff.log
+	python3 scripts/compare_signoff_ports.py --project $(SIGNOFF_COMPARE_DIR)/project/timing \
+	  --handoff $(SIGNOFF_COMPARE_DIR)/handoff/timing --summary $(SIGNOFF_COMPARE_DIR)/ports.txt

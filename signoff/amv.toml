@@ -2,6 +2,11 @@ include = "signoff/amv.limits.toml"
 design = "design.json"
 patience = 2
 
+# the hand-off SDCs stand in for these in the comparison of port slacks (make signoff-timer-compare)
+[vars]
+func_sdc = "constraints/amv_func.sdc"
+shift_sdc = "constraints/amv_shift.sdc"
+
 [files]
 synth = "build/synth/amv.v"
 def = "build/flow/final.def"
@@ -9,11 +14,11 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/amv_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/amv_shift.sdc"]
+sdc = ["$shift_sdc"]
 
 # ports that the specification gives no budget in func
 [[timing.port]]
