@@ -22,6 +22,9 @@ read_rtl -top $top {*}$files
 set ::env(CORNER_ROLE) slow
 read_sdc -read_dir /opt/signoff $sdc
 
+# gates for wide enables, beside the RTL's own gates
+set_clock_gating -not_behind_gates -min_bits 16
+
 synthesize -stages $stages
 report_results
 report_cell_usage
