@@ -66,6 +66,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Gates that synthesis inferred come with the test enable tied low; on scan_en they
+# pass the clock in shift, as the RTL's own gates do.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+  }
+}
+puts "scan: $gates inferred clock gates on scan_en"
+
 puts "scan: $swapped flops swapped, $kept synchronizer flops kept"
 if {$kept == 0} {
   error "no synchronizer flops found"
