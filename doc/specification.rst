@@ -485,7 +485,7 @@ The modes are ``func``, with every clock at its period and ``scan_en`` at 0, and
 Scan
 ----
 
-Every register but the six reset-synchronizer flops is a scan flop. The 16 chains run from ``scan_in`` to ``scan_out`` on the south edge and never mix clock domains. The clock gates of the lanes and builders take ``scan_en`` as their test enable, so every register is clocked while shifting.
+Every register but the six reset-synchronizer flops is a scan flop. The 16 chains run from ``scan_in`` to ``scan_out`` on the south edge and never mix clock domains. The clock gates of the lanes and builders, and the gates that synthesis adds (see Clock trees), take ``scan_en`` as their test enable, so every register is clocked while shifting.
 
 Physical plan
 -------------
@@ -593,6 +593,8 @@ Clock trees
 ~~~~~~~~~~~
 
 ``core_clk`` enters at the north centre and is built as a trunk from the die centre on M6 and M7, above the leaf buffers; leaf nets run below M6. The SRAM clock pins are taken from the tree ahead of the register leaves, so the SRAMs are clocked before the flops that drive them, which gives their inputs hold margin without hold buffers. The skew figure counts the SRAM clock pins, so their lead and the spread of the flops together stay within 80 ps. ``cfg_clk`` has a small tree in the control region, balanced to ``core_clk``; ``byp_clk`` enters on the west edge and is balanced across the three stage columns.
+
+Besides the gates of the lanes and builders, which the RTL instantiates, synthesis gates the clock of every set of at least 16 register bits that load under one condition, in place of their feedback multiplexers. The gate's enable is that load condition, synchronous reset included, so gated registers see the reset as they do in the RTL. These gates sit in the write-back, neighbour fetch, field generator, intake and register units, on ``core_clk`` and ``cfg_clk``; the pass-through stages load every cycle and have none. In the sustained workload most of these registers hold their value, and the gates cut the block's power by about 3.4 mW (run ``g1``). The tree builder balances the gated branches with the rest of the tree, and the skew and insertion targets count every register behind them.
 
 Physical targets
 ~~~~~~~~~~~~~~~~
