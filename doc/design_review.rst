@@ -88,6 +88,56 @@ The architecture was reviewed before design work began, from the requirements an
      - Units with both coordinates odd go to bank 3 or bank 0 by the parity of (x div 2 + y div 2). The change was reviewed on its own: the three positions with both coordinates odd (A1, B1, B2) of one CU of 16x16 or more still fall in one bank, so the fetch keeps its three read cycles; banks 0 and 3 use half their words.
      - the synthesis cell report (14 macros); ``random`` and ``workload`` runs; the bottom-row copy in every run that crosses a CTU
 
+Clock gates from synthesis
+--------------------------
+
+For release 1.1, synthesis gates the clocks of register sets that load under one condition (Specification, Clock trees). This change was reviewed on its own, from the requirements and a description of the change alone. The figures of the last column come from the routed design of run ``g1`` and from the release run named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - 16
+     - The requirements put clock gates behind wrappers, and about 270 gates would stand in the netlist with no line of RTL and no wrapper.
+     - serious (as reported)
+     - Not changed. The wrapper rule governs cells that the RTL instantiates. The inferred gates are synthesis's form of the RTL's load conditions, as its multiplexers are, and the specification describes them. The RTL is unchanged.
+     - equivalence of the synthesized and placed netlists to the RTL, with the synthesis stages as hints
+   * - 17
+     - A gate's clock pin is ahead of its flops by the subtree behind it, so an enable path loses that time, about 50 ps at SS by estimate, and a path at the released worst slack would fail.
+     - serious
+     - Synthesis keeps the multiplexer for enables that it finds late. The layout repairs enable paths with propagated clocks like every other path, and sign-off times them.
+     - sign-off setup at SS with the long-life derates, +49.6 ps in ``g1`` (release 1.0: +48.5 ps)
+   * - 18
+     - Gated flops leave the leaf buffers of their neighbours, so short paths between gated and free flops and scan hops lose shared clock path, about 1 ps at FF, and need hold buffers.
+     - moderate
+     - Accepted. Hold repair pads these ends, and the chains are stitched in clock-leaf order, so the flops of one gate follow each other.
+     - sign-off hold +8.3 ps (at least +8 ps); hold buffers 3,202 cells, 259 um2, against 2,027 in ``t7``
+   * - 19
+     - The equivalence proof might rest on hints from the same tool that made the gates, so a gate enable that misses one term of a load condition could pass.
+     - moderate
+     - The checker proves the netlist against the RTL and accepts its own certificate; the hints only guide the matching. The sign-off's own equivalence check runs on the routed netlist.
+     - ``make equiv-synth`` and ``make equiv`` pass; sign-off ``equiv``
+   * - 20
+     - Gating saves power only in cycles where the enable is 0, and registers with constant data may still load every cycle.
+     - moderate
+     - Measured rather than estimated, on the sustained workload.
+     - workload power 73.60 mW in ``g1`` against 76.99 mW in ``t7``; sequential power 5.30 against 8.54 mW
+   * - 21
+     - The rule also gates registers on ``cfg_clk`` and port registers of the intake and the AXI4-Lite slave, whose clock arrival then differs from that of their neighbours.
+     - minor
+     - Accepted. Port budgets are timed against the tree as it is built, and sign-off checks them and the skew at port registers.
+     - sign-off ``slack`` and ``clocks``
+   * - 22
+     - In capture with ``scan_en`` at 0, a gate's enable includes the reset from a synchronizer outside the chains, which a pattern generator would take as unknown.
+     - minor
+     - Not covered. The project has no pattern generation; shift is simulated.
+     - the scan shift simulation through all 16 chains (``make check-scan-final``)
+
 Margins watched
 ---------------
 
