@@ -29,14 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# core area = (cell area + macro area) / utilization, width = 2 x height;
-# height is rounded to whole rows and width to whole sites
+# The outline is frozen, so a smaller netlist starts below the 52% that sized it.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height / $aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -27,6 +27,10 @@ set tap_master TAPCELL_ASAP7_75t_L
 # floorplan
 set utilization 0.52
 set aspect 0.5
+# outline frozen at the RTL freeze from the netlist of release 1.0 at 52%:
+# 523 rows by 5,230 sites, a 286.74 x 145.53 um die
+set core_rows 523
+set core_sites 5230
 set core_margin 2.16
 set signal_layers {M2 M7}
 set supply_layers {M8 M9}

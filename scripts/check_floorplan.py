@@ -145,6 +145,7 @@ def main():
 
     settings = read_settings(args.settings, [
         "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "utilization", "aspect", "core_margin",
+        "core_rows", "core_sites",
         "signal_layers", "supply_layers", "macro_sides", "macro_halo", "pin_sides", "scan_chains",
         "sync_flops", "utilization_tolerance", "placed_utilization_limit"])
     lefs = [settings["tech_lef"][0]] + settings["cell_lefs"]
@@ -180,10 +181,19 @@ def main():
     for key in ("cell_area_um2", "macro_area_um2"):
         if key not in report:
             raise CheckError("%s lacks %s" % (args.floorplan, key))
+    # the outline is frozen: rows and sites of the settings, and the netlist must still fit the
+    # utilization that sized it
+    frozen_width = int(settings["core_sites"][0]) * 0.054 + 2 * margin
+    frozen_height = int(settings["core_rows"][0]) * 0.27 + 2 * margin
+    die_width = die_x1 - die_x0
+    die_height = die_y1 - die_y0
+    print("die %.3f x %.3f um (frozen %.3f x %.3f)" % (die_width, die_height, frozen_width, frozen_height))
+    if abs(die_width - frozen_width) > 0.001 or abs(die_height - frozen_height) > 0.001:
+        fail("die %.3f x %.3f um is not the frozen outline %.3f x %.3f" % (die_width, die_height, frozen_width, frozen_height))
     start = (report["cell_area_um2"] + report["macro_area_um2"]) / core_area
-    print("utilization at the floorplan %.4f (target %.2f)" % (start, target))
-    if abs(start - target) > tolerance:
-        fail("utilization at the floorplan %.4f is off the target %.2f" % (start, target))
+    print("utilization at the floorplan %.4f (target %.2f at most)" % (start, target))
+    if start > target + tolerance:
+        fail("utilization at the floorplan %.4f is over the target %.2f" % (start, target))
     aspect = core_height / core_width
     if abs(aspect - float(settings["aspect"][0])) > 0.01:
         fail("core height over width %.3f, not %s" % (aspect, settings["aspect"][0]))
