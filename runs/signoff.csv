@@ -2,17 +2,17 @@ name,figure,value
 amv,bench_candidate_latency_cycles,18
 amv,bench_field_pairs_8x8_per_1000_cycles,3953
 amv,bench_field_pairs_per_1000_cycles,4000
-amv,cell_area_um2,11822.8
+amv,cell_area_um2,10805.5
 amv,core_area_um2,39880.5
 amv,die_area_um2,41729.3
 amv,die_aspect,1.97032
 amv,excepted_endpoints,76
 amv,exceptions,10
-amv,hold_slack_ns,0.008551
+amv,hold_slack_ns,0.008066
 amv,max_delays_ns,4.778
 amv,period_ns,1.176
-amv,power_mw,77.4897
-amv,setup_slack_ns,0.048526
-amv,synth_cells,55845
-amv,timed_endpoints,45454
-amv,wire_length_um,884995
+amv,power_mw,73.4907
+amv,setup_slack_ns,0.059925
+amv,synth_cells,49945
+amv,timed_endpoints,45966
+amv,wire_length_um,855562
