@@ -141,7 +141,7 @@ For release 1.1, synthesis gates the clocks of register sets that load under one
 Margins watched
 ---------------
 
-The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5``, which passed the sign-off.
+The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5`` (release 1.0), which passed the sign-off, and of run ``r8`` (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -149,24 +149,30 @@ The review also named margins that were thin in the plan and were to be watched 
    * - margin
      - limit
      - run ``r5``
+     - run ``r8``
      - measured by
    * - list schedule with no spare cycle
      - 18 cycles after the transfer
      - 18 cycles on the routed netlist; throughput 4,000 (4x4) and 3,953 (8x8) pairs per 1,000 cycles
+     - the same
      - gate-level workload of the sign-off
    * - SRAM input hold at FF with the SRAM clock lead
      - met
      - +22.1 ps worst, at a CP store input fed through one hold buffer
+     - +11.4 ps worst, at a line store input; CP store 0 +15.2 ps, whose clock pin is now the earliest ``core_clk`` sink (clock tree check)
      - ``make sram-hold``
    * - SRAM clock lead inside the skew figure
      - 80 ps with the SRAM clock pins counted
      - 64.1 ps at SS (SRAM clock pins 202.1 to 251.5 ps, registers 242.3 to 266.2 ps)
+     - 47.1 ps at SS (SRAM clock pins 234.4 to 277.8 ps, registers 252.5 to 281.6 ps)
      - ``make check-clock-tree``
    * - clock slew of the tree drivers at SS
      - 60 ps at every tree pin
      - 56.0 ps worst of 10,986 pins
+     - 55.7 ps worst of 11,820 pins
      - ``make check-clock-tree``
    * - floorplan and scan rules on the routed design
      - the floorplan targets
      - pass (utilization 62.5% with fill left out, 16 chains)
+     - pass (utilization 59.9% with fill left out, 16 chains)
      - ``make check-floorplan-final``
