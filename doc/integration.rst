@@ -176,7 +176,7 @@ The pin order of each edge is kept in doc/pins, one file a side (``amv_north.txt
 
 The table groups the pins of each bus by side and layer. The scan ports stand among the field output pins, each pair over its own slice of the chains, so their spans overlap that of ``fo_data``.
 
-.. pin groups written by scripts/pin_order.py --table from the routed design of run r5
+.. pin groups written by scripts/pin_order.py --table from the routed design of run r5; make handoff found them unchanged on run r8
 .. list-table::
    :header-rows: 1
 

@@ -493,7 +493,7 @@ Physical plan
 Outline
 ~~~~~~~
 
-The block is a rectangle twice as wide as it is high, its long side running west to east. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 52%; the core is then 2:1 and the die adds a 2.16 um margin on every side. The floorplan stage computes the outline from the netlist that it reads, so the figures below move with the RTL until the outline is frozen.
+The block is a rectangle twice as wide as it is high, its long side running west to east. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 52%; the core is then 2:1 and the die adds a 2.16 um margin on every side. The outline was computed this way from the netlist at the RTL freeze and is now fixed in the flow's settings as 523 rows of 5,230 sites, so a smaller netlist starts below 52%: the clock-gated netlist of release 1.1 starts at 50.7%.
 
 .. list-table:: outline at the first placement of the full netlist (run ``p1`` in the run records)
    :header-rows: 1
@@ -626,7 +626,7 @@ Physical targets
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes no RTL; its synthesis measures 7,277 um2 of cells (49,945 cells), since the clock gates replace the enable multiplexers, on the same outline.
 
 Timing budget
 ~~~~~~~~~~~~~
