@@ -26,3 +26,8 @@ SIM_NETLIST = $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale
 
 # place and route
 PNR = laypnr -threads 6 -exit
+
+# Tree options of the router's own, read by the clock tree stage. Copies of a clock
+# gate may drive its register clusters, so that a gate takes the place of a leaf
+# buffer and the gated branches are no deeper than the rest of the tree.
+CTS_ARGS = -clone_clock_gates
