@@ -406,7 +406,7 @@ The table groups the pins of each bus by side and layer. The scan ports stand am
 Views
 -----
 
-``make handoff`` writes the views into build/views from the routed database of the last run, with the pin orders and the reports. Each timing view and SPEF belongs to one corner and was written in a session of its own, so that no view carries another corner's delays.
+``make handoff`` writes the views into build/views from the routed database of the last run, with the pin orders and the reports. Each timing view belongs to one corner and was written in a session of its own, so that no view carries another corner's delays. The parasitics are extracted from the routed DEF by OpenROAD with the kit's via resistances and extraction rules, the same extraction as the sign-off's, whose SPEF it matched net for net on run r8. The kit has one set of extraction rules, so the three SPEF files are equal. In run r8 the views still carried the router's own extraction, which had about 8% more capacitance.
 
 .. list-table::
    :header-rows: 1

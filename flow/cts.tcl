@@ -79,10 +79,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# trees
+# trees, with the tree options of the tools' make include
+set tree_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tree_options $::env(CTS_ARGS)
+}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew
+  -max_slew $clock_max_slew -max_skew $clock_max_skew {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # leaf buffers

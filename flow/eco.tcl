@@ -1,4 +1,5 @@
-source [file dirname [info script]]/settings.tcl
+set flow_dir [file normalize [file dirname [info script]]]
+source $flow_dir/settings.tcl
 set build $::env(FLOW_BUILD)
 
 define_corners slow fast
@@ -9,19 +10,11 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $build/12_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 set block [ord::get_db_block]
 lassign $signal_layers bottom top
-
-# The sign-off extracts with its own rules and read one pin of run r4 at 92.3 ps
-# where this stage read it under 90 ps, so the rounds here aim below the data limit.
-set_max_transition $eco_data_slew [current_design]
-set_max_transition -data_path $eco_data_slew [all_clocks]
 
 # pins and places of every signal net, to find what a round touched
 proc net_shapes {} {
@@ -41,10 +34,16 @@ proc net_shapes {} {
 }
 
 # extracted wires reach the timer through a SPEF file
+# The open tool extracts them from a DEF, as the sign-off does. The router's own
+# extraction gave about 8% more capacitance on run r8, and fast-corner hold at the
+# byp_in ports came out 4 ps better here than in the sign-off.
 proc extract {} {
-  global platform_dir build
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/eco.spef
+  global build flow_dir
+  write_def $build/eco_extract.def
+  set ::env(DEF) $build/eco_extract.def
+  set ::env(SPEF) $build/eco.spef
+  exec openroad -threads 6 -exit $flow_dir/extract.tcl > $build/eco_extract.log 2>@1
+  file delete $build/eco_extract.def
   read_spef $build/eco.spef
 }
 
@@ -59,7 +58,19 @@ proc violations {} {
   return [expr {$setup < 0 || $hold < $eco_hold_floor || $limits > 0}]
 }
 
+# The constraints pick the reference register of each clock's port budgets when
+# they are read, so the extracted wires come first. Read before any wires, they
+# gave byp_in hold 2.9 ps more slack here than in the sign-off.
 extract
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The sign-off extracts with its own rules and read one pin of run r4 at 92.3 ps
+# where this stage read it under 90 ps, so the rounds here aim below the data limit.
+set_max_transition $eco_data_slew [current_design]
+set_max_transition -data_path $eco_data_slew [all_clocks]
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -3,7 +3,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_SETTINGS = flow/settings.tcl
 FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  FLOW_SHIFT_SDC=$(abspath constraints/amv_shift.sdc)
+  FLOW_SHIFT_SDC=$(abspath constraints/amv_shift.sdc) CTS_ARGS="$(CTS_ARGS)"
 OPENROAD = openroad -threads 6 -exit
 
 # $(call flow_stage,script,log)
@@ -83,7 +83,7 @@ route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 eco final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/9_cts.odb: flow/cts.tcl $(FLOW_DIR)/8_detail.odb $(FLOW_SDC)
+$(FLOW_DIR)/9_cts.odb: flow/cts.tcl tools/tools.mk $(FLOW_DIR)/8_detail.odb $(FLOW_SDC)
 	$(call flow_stage,cts)
 
 # scan chains in the order of the clock leaves
@@ -100,7 +100,7 @@ $(FLOW_DIR)/11_groute.odb: flow/groute.tcl $(FLOW_DIR)/10_repair.odb
 $(FLOW_DIR)/12_route.odb: flow/route.tcl $(FLOW_DIR)/11_groute.odb
 	$(call flow_stage,route)
 
-$(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.def &: flow/eco.tcl $(FLOW_DIR)/12_route.odb
+$(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.def &: flow/eco.tcl flow/extract.tcl $(FLOW_DIR)/12_route.odb
 	$(call flow_stage,eco)
 
 # clock trunk nets that the clock-layer check finds below M6 are routed again on M6 and M7;

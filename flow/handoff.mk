@@ -37,7 +37,20 @@ $(VIEWS_DIR)/amv.gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/amv_%.lib $(VIEWS_DIR)/amv_%.spef: flow/views.tcl $(FLOW_DIR)/final.odb $(VIEW_SDC)
+# The wires are extracted by the open tool, as in the sign-off. The router's own
+# extraction gave about 8% more capacitance on run r8, which moved the mean clock
+# arrivals of the hand-off SDC by up to 4.3 ps. The kit has one set of extraction
+# rules, so every corner gets the same SPEF.
+$(VIEWS_DIR)/extracted.spef: flow/extract.tcl $(FLOW_DIR)/final.def
+	mkdir -p $(VIEWS_DIR)
+	DEF=$(abspath $(FLOW_DIR)/final.def) SPEF=$(abspath $@).tmp $(OPENROAD) flow/extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/amv_%.spef: $(VIEWS_DIR)/extracted.spef
+	cp $< $@
+
+$(VIEWS_DIR)/amv_%.lib: flow/views.tcl $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef $(VIEW_SDC)
 	mkdir -p $(VIEWS_DIR)
 	FLOW_BUILD=$(abspath $(FLOW_DIR)) VIEWS=$(abspath $(VIEWS_DIR)) CORNER=$* VIEW_SDC=$(abspath $(VIEW_SDC)) \
 	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }

@@ -16,6 +16,7 @@ foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 read_db $build/final.odb
+read_spef $views/amv_$corner.spef
 
 # constraints without the port drivers
 # The model would otherwise count the driving cell into every input arc, and
@@ -24,11 +25,7 @@ set ::CORNER_ROLE $corner
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-write_spef $views/amv_$corner.spef
-read_spef $views/amv_$corner.spef
 write_timing_model -library_name amv_$corner $views/amv_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/amv.lef

@@ -45,15 +45,16 @@ handoff-reports: $(TIMING_REPORTS) $(TRANSITION_REPORTS) $(IR_REPORTS) $(CLOCK_L
 
 # one session a mode and corner: $(call report_session,mode,corner,timing report,transition report)
 report_session = mkdir -p $(REPORT_DIR) && \
-  DESIGN=$(HANDOFF_ODB) SDC=constraints/amv_$(1).sdc MODE=$(1) CORNER=$(2) TIMING=$(3) $(if $(4),TRANSITION=$(4)) THREADS=$(THREADS) \
+  DESIGN=$(HANDOFF_ODB) SPEF=$(VIEWS_DIR)/amv_$(2).spef SDC=constraints/amv_$(1).sdc MODE=$(1) CORNER=$(2) TIMING=$(3) \
+  $(if $(4),TRANSITION=$(4)) THREADS=$(THREADS) \
   $(PNR) scripts/handoff_reports.tcl > $(3:.rpt=.log) 2>&1 || { tail -30 $(3:.rpt=.log); exit 1; }
 
 # The slow session also writes the transition report. Make takes this rule for the
 # slow corner because its stem is the shorter.
-$(REPORT_DIR)/timing_%_slow.rpt $(REPORT_DIR)/transition_%.rpt: scripts/handoff_reports.tcl $(HANDOFF_ODB) $(SDC_FILES)
+$(REPORT_DIR)/timing_%_slow.rpt $(REPORT_DIR)/transition_%.rpt: scripts/handoff_reports.tcl $(HANDOFF_ODB) $(VIEWS_DIR)/amv_slow.spef $(SDC_FILES)
 	$(call report_session,$*,slow,$(REPORT_DIR)/timing_$*_slow.rpt,$(REPORT_DIR)/transition_$*.rpt)
 
-$(REPORT_DIR)/timing_%.rpt: scripts/handoff_reports.tcl $(HANDOFF_ODB) $(SDC_FILES)
+$(REPORT_DIR)/timing_%.rpt: scripts/handoff_reports.tcl $(HANDOFF_ODB) $(foreach corner,$(REPORT_CORNERS),$(VIEWS_DIR)/amv_$(corner).spef) $(SDC_FILES)
 	$(call report_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
 
 # static drop from the sign-off run, whose CSVs make must not delete as intermediate files

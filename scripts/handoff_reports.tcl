@@ -38,19 +38,27 @@ if {[file extension $design] eq ".def"} {
   read_db $design
 }
 
+# the hand-off SPEF where one is given, read ahead of the constraints, which pick
+# their reference registers on the wires that they find
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
+
 # mode constraints with the long-life set-up of this corner
 set ::CORNER_ROLE $corner
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# extracted wires, which timing sees only once read back from the SPEF
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $timing].spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# else wires extracted here, which timing sees only once read back from a SPEF
+if {![info exists ::env(SPEF)]} {
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $timing].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
 
 proc write_line {path text {access a}} {
   set handle [open $path $access]
