@@ -138,10 +138,50 @@ For release 1.1, synthesis gates the clocks of register sets that load under one
      - Not covered. The project has no pattern generation; shift is simulated.
      - the scan shift simulation through all 16 chains (``make check-scan-final``)
 
+Copies of clock gates
+---------------------
+
+For release 1.1 the tree builder may copy a clock gate so that each copy drives one cluster of its registers (Specification, Clock trees). The setup repair aims at +40 ps, and the ECO rounds use the sign-off's extraction and read the constraints after it. The change was reviewed on its own, from the requirements and a description of the change alone, with runs ``k1`` to ``k4`` (runs/README.rst) as its evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - 23
+     - In the ``shift`` mode ``scan_en`` holds every gate's test enable at 1, and a timer that passes no clock edge through such a gate leaves the registers behind it untimed, so the flow would miss shift hold there (``k1`` failed at ``scan_in[13]`` to ``u_axi_regs.ar_word[0]``, -7.7 ps).
+     - serious (as reported)
+     - Not a fault of this flow. The router's timer propagates the clock through the gates in ``shift``: on ``k3`` it timed that same end against a ``cfg_clk`` arrival of 160.1 ps at FF, with +32.7 ps. The failure of ``k1`` came from port budgets that the ECO stage took from other reference registers than the sign-off (finding 27). The ECO rounds time the ``func`` mode only, so shift hold after routing is left to the sign-off.
+     - sign-off ``slack``, both modes; ``k4`` worst shift hold +8.8 ps at ``scan_in[4]``
+   * - 24
+     - The clock-layer check counts a clock gate as a sink, so the net into a gate counts as a leaf net and may run below M6. With copies in the place of leaf buffers, the nets that feed them are above the leaf level.
+     - moderate
+     - Open, listed in signoff/pending. Counting gates as tree cells, 97 nets of ``k4`` and 52 of ``r8`` carry wire below M6 beyond pin access, and none of ``r5``, whose gates each drove a buffered tree from a trunk net. Routing the 97 nets of ``k4`` again on M6 and M7 alone left 5,964 violations, so the rule needs the layers set ahead of global routing.
+     - ``make check-clock-layers`` with the present rule; the count above from the stricter rule
+   * - 25
+     - The figures of the review come from different runs (equivalence, clocks and power from ``k2``, hold from ``k4``), and none ran the scan shift simulation or the gate-level workload.
+     - moderate
+     - The release run rebuilds the committed flow from a clean clone and runs the whole sign-off and every project check.
+     - the release run named in the README
+   * - 26
+     - The equivalence check holds ``scan_en`` at 0 and the scan shift simulation holds it at 1, so a stuck enable on one copy passes every test.
+     - minor
+     - Accepted. The project has no capture test or pattern generation. A copy's enable is the original's net, and each copy's test enable was read on ``k2`` (all 589 gates on the ``scan_en`` tree).
+     - sign-off ``equiv`` on the routed netlist; ``make check-scan-final``
+   * - 27
+     - The port budgets count from the register nearest each clock's mean arrival, chosen when the constraints are read, and the trunk stage reroutes clock nets after the ECO rounds, so the flow's hold on a port need not equal the sign-off's.
+     - minor
+     - Accepted with its measure. In ``k4`` the sign-off's worst ``func`` hold equalled the ECO stage's last figure (+10.0 ps). Two corners loaded in one session give other reference registers than one corner alone (1.7 ps on ``byp_in_data[160]`` in ``k3``).
+     - sign-off ``slack``
+
 Margins watched
 ---------------
 
-The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5`` (release 1.0), which passed the sign-off, and of run ``r8`` (release 1.1).
+The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5`` (release 1.0), which passed the sign-off, and of run ``r9`` (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +189,7 @@ The review also named margins that were thin in the plan and were to be watched 
    * - margin
      - limit
      - run ``r5``
-     - run ``r8``
+     - run ``r9``
      - measured by
    * - list schedule with no spare cycle
      - 18 cycles after the transfer
@@ -159,20 +199,20 @@ The review also named margins that were thin in the plan and were to be watched 
    * - SRAM input hold at FF with the SRAM clock lead
      - met
      - +22.1 ps worst, at a CP store input fed through one hold buffer
-     - +11.4 ps worst, at a line store input; CP store 0 +15.2 ps, whose clock pin is now the earliest ``core_clk`` sink (clock tree check)
+     - +11.0 ps worst, at a CP store 0 input (``wd_in[208]``)
      - ``make sram-hold``
    * - SRAM clock lead inside the skew figure
      - 80 ps with the SRAM clock pins counted
      - 64.1 ps at SS (SRAM clock pins 202.1 to 251.5 ps, registers 242.3 to 266.2 ps)
-     - 47.1 ps at SS (SRAM clock pins 234.4 to 277.8 ps, registers 252.5 to 281.6 ps)
+     - 52.9 ps at SS (SRAM clock pins 212.0 to 263.5 ps, registers 239.6 to 265.0 ps)
      - ``make check-clock-tree``
    * - clock slew of the tree drivers at SS
      - 60 ps at every tree pin
      - 56.0 ps worst of 10,986 pins
-     - 55.7 ps worst of 11,820 pins
+     - 56.5 ps worst of 12,172 pins
      - ``make check-clock-tree``
    * - floorplan and scan rules on the routed design
      - the floorplan targets
      - pass (utilization 62.5% with fill left out, 16 chains)
-     - pass (utilization 59.9% with fill left out, 16 chains)
+     - pass (utilization 59.8% with fill left out, 16 chains)
      - ``make check-floorplan-final``
