@@ -592,7 +592,7 @@ The flow builds the last grid with M9 straps of 1.92 um, inside the 2 um width l
 Clock trees
 ~~~~~~~~~~~
 
-``core_clk`` enters at the north centre and is built as a trunk from the die centre on M6 and M7, above the leaf buffers; leaf nets run below M6. The SRAM clock pins are taken from the tree ahead of the register leaves, so the SRAMs are clocked before the flops that drive them, which gives their inputs hold margin without hold buffers. The skew figure counts the SRAM clock pins, so their lead and the spread of the flops together stay within 80 ps. ``cfg_clk`` has a small tree in the control region, balanced to ``core_clk``; ``byp_clk`` enters on the west edge and is balanced across the three stage columns.
+``core_clk`` enters at the north centre and is built as a trunk from the die centre on M6 and M7, above the leaf buffers; leaf nets run below M6. A leaf net is a clock net with no buffer, inverter or clock gate among its loads, and every other clock net, from each clock port down, is above the leaf buffers. Such a net leaves M6 and M7 only to reach its pins, with at most 1 um of wire a pin below M6. A clock gate or a copy of one counts as part of the tree, not as a sink, because the net into it carries the clock of a whole branch of registers, as a net into a buffer does. The SRAM clock pins are taken from the tree ahead of the register leaves, so the SRAMs are clocked before the flops that drive them, which gives their inputs hold margin without hold buffers. The skew figure counts the SRAM clock pins, so their lead and the spread of the flops together stay within 80 ps. ``cfg_clk`` has a small tree in the control region, balanced to ``core_clk``; ``byp_clk`` enters on the west edge and is balanced across the three stage columns.
 
 Besides the gates of the lanes and builders, which the RTL instantiates, synthesis gates the clock of every set of at least 16 register bits that load under one condition, in place of their feedback multiplexers. The gate's enable is that load condition, synchronous reset included, so gated registers see the reset as they do in the RTL. These gates sit in the write-back, neighbour fetch, field generator, intake and register units, on ``core_clk`` and ``cfg_clk``; the pass-through stages load every cycle and have none. In the sustained workload most of these registers hold their value, and the gates cut the block's power by about 3.4 mW (run ``g1``). The tree builder may copy a gate, so that each copy drives one cluster of its registers in the place of a leaf buffer. A gated branch is then no deeper than a free one. Without the copies, each gate drove a small tree of its own, two or three buffers deep, and the whole tree was delayed to match it (``core_clk`` insertion 310.2 ps in run ``r8``). Every copy takes the same enable and ``scan_en``. The skew and insertion targets count every register behind the gates.
 

@@ -20,8 +20,6 @@ macros = read_lef(args.lef)
 design = read_def(args.def_file, with_routes=True)
 allowed = set(args.layers.split(","))
 tree_cell = re.compile(r"^(BUF|INV|ICG|HB)")
-# A clock gate ends the tree above it, as a register does, and starts its own.
-gate_cell = re.compile(r"^ICG")
 failures = []
 
 
@@ -38,8 +36,8 @@ for net in design.nets.values():
         if master is not None and pin in master.outputs:
             driven[(component, pin)] = net.name
 
-# the tree below each clock port: trunk nets feed only buffers and inverters, leaf nets
-# reach a register, macro or clock gate
+# the tree below each clock port: a leaf net has no buffer, inverter or clock gate
+# among its loads, every other net is a trunk net
 trunk, leaf = [], []
 for port in args.clock:
     if port not in design.pins:
@@ -52,7 +50,7 @@ for port in args.clock:
             continue
         seen.add(name)
         net = design.nets[name]
-        sinks = 0
+        tree_loads = 0
         for component, pin in net.connections:
             if component == "PIN":
                 continue
@@ -64,12 +62,11 @@ for port in args.clock:
             if pin in master.outputs:
                 continue
             if tree_cell.match(master_name):
+                tree_loads += 1
                 for output in master.outputs:
                     if (component, output) in driven:
                         pending.append(driven[(component, output)])
-            if not tree_cell.match(master_name) or gate_cell.match(master_name):
-                sinks += 1
-        (leaf if sinks else trunk).append(net)
+        (trunk if tree_loads else leaf).append(net)
 
 if not trunk:
     fail("no clock net above the leaf buffers")
