@@ -31,3 +31,9 @@ PNR = laypnr -threads 6 -exit
 # gate may drive its register clusters, so that a gate takes the place of a leaf
 # buffer and the gated branches are no deeper than the rest of the tree.
 CTS_ARGS = -clone_clock_gates
+
+# The router gives its clock layers only to clock nets that reach no register clock
+# pin, and a clock gate's clock pin counts as one. This hook, sourced ahead of global
+# and detailed routing, names the clock nets above the leaf buffers to it.
+PRE_GLOBAL_ROUTE_TCL = tools/clock_net_layers.tcl
+PRE_DETAIL_ROUTE_TCL = tools/clock_net_layers.tcl
