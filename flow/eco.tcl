@@ -16,6 +16,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 set block [ord::get_db_block]
 lassign $signal_layers bottom top
 
+# clock nets above the leaf buffers on the clock layers, as in global routing
+source $flow_dir/clock_nets.tcl
+set clock_trunk_nets [clock_trunk_nets]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+source $::env(PRE_DETAIL_ROUTE_TCL)
+
 # pins and places of every signal net, to find what a round touched
 proc net_shapes {} {
   set shapes {}

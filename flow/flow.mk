@@ -3,7 +3,8 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= $(FUNC_SDC)
 FLOW_SETTINGS = flow/settings.tcl
 FLOW_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
-  FLOW_SHIFT_SDC=$(abspath constraints/amv_shift.sdc) CTS_ARGS="$(CTS_ARGS)"
+  FLOW_SHIFT_SDC=$(abspath constraints/amv_shift.sdc) CTS_ARGS="$(CTS_ARGS)" \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath $(PRE_GLOBAL_ROUTE_TCL)) PRE_DETAIL_ROUTE_TCL=$(abspath $(PRE_DETAIL_ROUTE_TCL))
 OPENROAD = openroad -threads 6 -exit
 
 # $(call flow_stage,script,log)
@@ -94,13 +95,15 @@ $(FLOW_DIR)/10_repair.odb: flow/repair.tcl flow/repair_shift.tcl $(FLOW_DIR)/9_r
 	$(call flow_stage,repair)
 	$(call flow_stage,repair_shift)
 
-$(FLOW_DIR)/11_groute.odb: flow/groute.tcl $(FLOW_DIR)/10_repair.odb
+ROUTE_HOOKS = flow/clock_nets.tcl tools/tools.mk $(PRE_GLOBAL_ROUTE_TCL) $(PRE_DETAIL_ROUTE_TCL)
+
+$(FLOW_DIR)/11_groute.odb: flow/groute.tcl $(ROUTE_HOOKS) $(FLOW_DIR)/10_repair.odb
 	$(call flow_stage,groute)
 
-$(FLOW_DIR)/12_route.odb: flow/route.tcl $(FLOW_DIR)/11_groute.odb
+$(FLOW_DIR)/12_route.odb: flow/route.tcl $(ROUTE_HOOKS) $(FLOW_DIR)/11_groute.odb
 	$(call flow_stage,route)
 
-$(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.def &: flow/eco.tcl flow/extract.tcl $(FLOW_DIR)/12_route.odb
+$(FLOW_DIR)/13_eco.odb $(FLOW_DIR)/13_eco.def &: flow/eco.tcl flow/extract.tcl $(ROUTE_HOOKS) $(FLOW_DIR)/12_route.odb
 	$(call flow_stage,eco)
 
 # clock trunk nets that the clock-layer check finds below M6 are routed again on M6 and M7;

@@ -15,6 +15,11 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
+# clock nets above the leaf buffers on the clock layers, as in global routing
+source [file dirname [info script]]/clock_nets.tcl
+set clock_trunk_nets [clock_trunk_nets]
+source $::env(PRE_DETAIL_ROUTE_TCL)
+
 # detailed route
 lassign $signal_layers bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
