@@ -63,22 +63,17 @@ $(VIEWS_DIR)/long_life.tcl: constraints/long_life.tcl
 	cp $< $@
 
 # $(call view_session,script,log,environment), one corner a session
-# The open timer that the sign-off runs measures the clock arrivals of the hand-off SDC
-# and reads the views back. The router's timer, on the same SPEF, put the mean
-# core_clk arrival of run r10 0.07 ps earlier at the slow corner, chose another
-# reference register, and left every core_clk input of the hand-off SDC 1.2 to 1.4 ps
-# off the sign-off's reading of the block's constraints.
-view_session = mkdir -p $(VIEW_CHECK_DIR) && $(3) $(OPENROAD) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+view_session = mkdir -p $(VIEW_CHECK_DIR) && $(3) $(PNR) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 # $(call arrival_env,mode,corner,project sdc)
 arrival_env = FLOW_BUILD=$(abspath $(FLOW_DIR)) SPEF=$(abspath $(VIEWS_DIR)/amv_$(2).spef) SDC=$(abspath $(3)) MODE=$(1) CORNER=$(2) \
   ARRIVAL=$(abspath $(VIEW_CHECK_DIR)/arrival_$(1)_$(2).txt) PORTS=$(abspath $(VIEW_CHECK_DIR)/project_$(1)_$(2).rpt)
 
 $(VIEW_CHECK_DIR)/arrival_func_%.txt $(VIEW_CHECK_DIR)/project_func_%.rpt: flow/handoff_sdc.tcl flow/port_timing.tcl \
-  $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef $(FUNC_SDC) constraints/long_life.tcl
+  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef $(FUNC_SDC) constraints/long_life.tcl
 	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_func_$*.log,$(call arrival_env,func,$*,$(FUNC_SDC)))
 
 $(VIEW_CHECK_DIR)/arrival_shift_%.txt $(VIEW_CHECK_DIR)/project_shift_%.rpt: flow/handoff_sdc.tcl flow/port_timing.tcl \
-  $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef constraints/amv_shift.sdc constraints/long_life.tcl
+  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef constraints/amv_shift.sdc constraints/long_life.tcl
 	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_shift_$*.log,$(call arrival_env,shift,$*,constraints/amv_shift.sdc))
 
 $(VIEW_CHECK_DIR)/final.odb.sha256: $(FLOW_DIR)/final.odb
@@ -97,12 +92,12 @@ $(VIEWS_DIR)/amv_shift.sdc: flow/handoff_write.tcl constraints/amv_shift.sdc $(V
 # $(call check_env,mode,corner)
 check_env = SDC=$(abspath $(VIEWS_DIR)/amv_$(1).sdc) MODE=$(1) CORNER=$(2)
 
-$(VIEW_CHECK_DIR)/handoff_func_%.rpt: flow/handoff_check.tcl flow/port_timing.tcl $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef \
+$(VIEW_CHECK_DIR)/handoff_func_%.rpt: flow/handoff_check.tcl flow/port_timing.tcl $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef \
   $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/long_life.tcl
 	$(call view_session,handoff_check,$(@:.rpt=.log),$(call check_env,func,$*) DESIGN=routed \
 	  FLOW_BUILD=$(abspath $(FLOW_DIR)) SPEF=$(abspath $(VIEWS_DIR)/amv_$*.spef) PORTS=$(abspath $@))
 
-$(VIEW_CHECK_DIR)/handoff_shift_%.rpt: flow/handoff_check.tcl flow/port_timing.tcl $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef \
+$(VIEW_CHECK_DIR)/handoff_shift_%.rpt: flow/handoff_check.tcl flow/port_timing.tcl $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef \
   $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl
 	$(call view_session,handoff_check,$(@:.rpt=.log),$(call check_env,shift,$*) DESIGN=routed \
 	  FLOW_BUILD=$(abspath $(FLOW_DIR)) SPEF=$(abspath $(VIEWS_DIR)/amv_$*.spef) PORTS=$(abspath $@))

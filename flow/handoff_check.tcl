@@ -52,7 +52,7 @@ if {$design eq "view"} {
   read_verilog $::env(WRAPPER)
   link_design amv_view_check
 } elseif {$design eq "routed"} {
-  read_routed_design $::env(FLOW_BUILD)/final.def
+  read_db $::env(FLOW_BUILD)/final.odb
   read_spef $::env(SPEF)
 } else {
   error "handoff_check.tcl: DESIGN is view or routed, not '$design'"

@@ -10,7 +10,7 @@ set mode $::env(MODE)
 
 # one corner a session, with the wires read before the constraints pick their reference registers
 read_corner_libraries $corner
-read_routed_design $::env(FLOW_BUILD)/final.def
+read_db $::env(FLOW_BUILD)/final.odb
 read_spef $::env(SPEF)
 set ::CORNER_ROLE $corner
 set ::clock_tree_built 1

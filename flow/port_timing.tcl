@@ -14,19 +14,6 @@ proc read_corner_libraries {corner} {
   }
 }
 
-# routed design from its DEF, with the kit's and the macros' LEF
-proc read_routed_design {def} {
-  global tech_lef cell_lefs platform_dir macro_masters
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-  }
-  read_def $def
-}
-
 # Worst setup and hold path at each port, as {port direction setup hold}, where each check
 # is {clock slack credit} in ps or {- - -} without a path. The clock is that of the port's
 # budget, and credit is the clock reconvergence pessimism removed from the path.
