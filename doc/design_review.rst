@@ -160,8 +160,8 @@ For release 1.1 the tree builder may copy a clock gate so that each copy drives 
    * - 24
      - The clock-layer check counts a clock gate as a sink, so the net into a gate counts as a leaf net and may run below M6. With copies in the place of leaf buffers, the nets that feed them are above the leaf level.
      - moderate
-     - Open, listed in signoff/pending. Counting gates as tree cells, 97 nets of ``k4`` and 52 of ``r8`` carry wire below M6 beyond pin access, and none of ``r5``, whose gates each drove a buffered tree from a trunk net. Routing the 97 nets of ``k4`` again on M6 and M7 alone left 5,964 violations, so the rule needs the layers set ahead of global routing.
-     - ``make check-clock-layers`` with the present rule; the count above from the stricter rule
+     - Fixed in release 1.2. The check now counts a gate as a tree cell, and fails on the routed designs of ``r9`` (97 nets, 1,466 um below M6) and ``r8`` (52 nets) and passes on ``r5``. The router took a gate's clock pin for a register clock pin and gave the nets into gates the signal layers, so the routing stages now give every clock net above the leaf buffers M6 and M7 by name before global routing. Run ``r10`` has no such net below M6 beyond pin access.
+     - ``make check-clock-layers`` in ``make signoff``, and its bad case in ``make test`` (a net into a gate on M4); runs ``m1`` and ``r10``
    * - 25
      - The figures of the review come from different runs (equivalence, clocks and power from ``k2``, hold from ``k4``), and none ran the scan shift simulation or the gate-level workload.
      - moderate
@@ -181,7 +181,7 @@ For release 1.1 the tree builder may copy a clock gate so that each copy drives 
 Margins watched
 ---------------
 
-The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5`` (release 1.0), which passed the sign-off, and of run ``r9`` (release 1.1).
+The review also named margins that were thin in the plan and were to be watched rather than fixed. Each was measured on the routed design of run ``r5`` (release 1.0), which passed the sign-off, of run ``r9`` (release 1.1) and of run ``r10`` (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -190,29 +190,35 @@ The review also named margins that were thin in the plan and were to be watched 
      - limit
      - run ``r5``
      - run ``r9``
+     - run ``r10``
      - measured by
    * - list schedule with no spare cycle
      - 18 cycles after the transfer
      - 18 cycles on the routed netlist; throughput 4,000 (4x4) and 3,953 (8x8) pairs per 1,000 cycles
+     - the same
      - the same
      - gate-level workload of the sign-off
    * - SRAM input hold at FF with the SRAM clock lead
      - met
      - +22.1 ps worst, at a CP store input fed through one hold buffer
      - +11.0 ps worst, at a CP store 0 input (``wd_in[208]``)
+     - +11.4 ps worst, at a CP store 0 input (``wd_in[207]``)
      - ``make sram-hold``
    * - SRAM clock lead inside the skew figure
      - 80 ps with the SRAM clock pins counted
      - 64.1 ps at SS (SRAM clock pins 202.1 to 251.5 ps, registers 242.3 to 266.2 ps)
      - 52.9 ps at SS (SRAM clock pins 212.0 to 263.5 ps, registers 239.6 to 265.0 ps)
+     - 53.9 ps at SS (SRAM clock pins 212.6 to 264.8 ps, registers 241.6 to 266.5 ps)
      - ``make check-clock-tree``
    * - clock slew of the tree drivers at SS
      - 60 ps at every tree pin
      - 56.0 ps worst of 10,986 pins
      - 56.5 ps worst of 12,172 pins
+     - 56.7 ps worst of 12,172 pins
      - ``make check-clock-tree``
    * - floorplan and scan rules on the routed design
      - the floorplan targets
      - pass (utilization 62.5% with fill left out, 16 chains)
+     - pass (utilization 59.8% with fill left out, 16 chains)
      - pass (utilization 59.8% with fill left out, 16 chains)
      - ``make check-floorplan-final``

@@ -88,7 +88,7 @@ The budgets enter the SDC as follows, where ``budget`` is the figure of the port
    * - ``set_output_delay -min``
      - credit - mean - late
 
-The offsets of the functional mode, measured on the routed design of run r9 (release 1.1), in ps:
+The offsets of the functional mode, measured on the routed design of run r10 (release 1.2), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -101,66 +101,66 @@ The offsets of the functional mode, measured on the routed design of run r9 (rel
      - credit
    * - slow
      - ``core_clk``
-     - 250.850
-     - -26.214
-     - 26.212
-     - 17.759
+     - 252.939
+     - -27.255
+     - 27.255
+     - 17.963
    * - slow
      - ``cfg_clk``
-     - 251.553
-     - -23.549
-     - 23.572
-     - 32.982
+     - 253.342
+     - -23.705
+     - 23.692
+     - 33.187
    * - slow
      - ``byp_clk``
-     - 205.603
-     - -20.202
-     - 20.192
-     - 22.509
+     - 207.221
+     - -20.680
+     - 20.682
+     - 15.543
    * - typical
      - ``core_clk``
-     - 184.770
-     - -15.190
-     - 15.186
-     - 9.859
+     - 186.220
+     - -15.668
+     - 15.667
+     - 9.968
    * - typical
      - ``cfg_clk``
-     - 182.773
-     - -12.439
-     - 12.421
-     - 16.858
+     - 184.348
+     - -12.593
+     - 12.574
+     - 17.025
    * - typical
      - ``byp_clk``
-     - 155.009
-     - -11.965
-     - 11.960
-     - 12.541
+     - 156.379
+     - -11.712
+     - 11.714
+     - 8.830
    * - fast
      - ``core_clk``
-     - 153.631
-     - -14.691
-     - 14.690
-     - 9.243
+     - 154.656
+     - -14.141
+     - 14.136
+     - 9.317
    * - fast
      - ``cfg_clk``
-     - 149.479
-     - -12.409
-     - 12.464
-     - 17.101
+     - 150.934
+     - -12.390
+     - 12.705
+     - 17.264
    * - fast
      - ``byp_clk``
-     - 131.159
-     - -11.230
-     - 11.228
-     - 8.426
+     - 132.382
+     - -11.566
+     - 11.560
+     - 12.262
 
 The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
 
-``make handoff`` times every port under both SDCs on the routed design, in the router's timer with the hand-off SPEF, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. This is the cause of the difference: the block's constraints time an output against a register's clock pin and so remove the pessimism of the tree that the two paths share (reconvergence credit), while the hand-off SDC gives the budget as a number that a timer can read without the block's netlist, with the least credit of the clock, which holds for every output. Giving each output its own credit would make the hand-off SDC optimistic for any output whose launch register changes in a later layout, so the hand-off SDC stays the stricter. In run r9 outputs were lower by up to 17.9 ps for ``byp_clk`` and 14.0 ps for ``cfg_clk`` in the functional mode, and by 27.8 ps for ``core_clk`` in shift; ``core_clk`` outputs agreed within 0.002 ps in the functional mode. In the functional mode the worst output slack of a clock is at most 8.0 ps lower (``byp_clk`` setup at the slow corner); in shift it is 17.8 ps lower for ``core_clk``, against slacks of several nanoseconds. The spreads moved against run r8 (``cfg_clk`` 16.3 ps, ``core_clk`` 6.0 ps and 53.4 ps in shift, ``byp_clk`` none), because the gate copies and the reference registers changed with the tree. The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
+``make handoff`` times every port under both SDCs on the routed design, in the router's timer with the hand-off SPEF, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. This is the cause of the difference: the block's constraints time an output against a register's clock pin and so remove the pessimism of the tree that the two paths share (reconvergence credit), while the hand-off SDC gives the budget as a number that a timer can read without the block's netlist, with the least credit of the clock, which holds for every output. Giving each output its own credit would make the hand-off SDC optimistic for any output whose launch register changes in a later layout, so the hand-off SDC stays the stricter. In run r10 outputs were lower by up to 10.9 ps for ``byp_clk`` and ``core_clk`` and 14.0 ps for ``cfg_clk`` in the functional mode, and by 28.0 ps for ``core_clk`` in shift. In the functional mode the worst output slack of a clock is at most 6.2 ps lower (``core_clk`` setup at the fast corner); in shift it is 18.0 ps lower for ``core_clk``, against slacks of several nanoseconds. The spreads move from run to run (run r9: 17.9 ps for ``byp_clk``, 14.0 ps for ``cfg_clk``, 27.8 ps for ``core_clk`` in shift), because the reference registers change with the tree and its wiring. The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
 
-The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. ``make signoff-timer-compare`` runs the sign-off command's slack check twice on the routed design, under the block's constraints and under the hand-off SDCs, and compares every port at each mode and corner (runs/r9_signoff_ports.txt). On run r9 all 19,572 port checks passed. Inputs agreed within 0.8 ps, against the comparison's 1 ps. Outputs had 7.8 to 35.5 ps more slack under the block's constraints in the functional mode (``cfg_clk`` 7.8 to 14.1, ``byp_clk`` 11.3 to 18.5, ``core_clk`` 20.1 to 35.5 ps) and up to 53.3 ps in shift, so the hand-off SDC is the stricter at every output. On run r8 the inputs had missed by up to 5.4 ps, because the offsets were measured on the router's own extraction, which put the mean register arrivals up to 4.3 ps earlier than the sign-off's; they are now measured on the hand-off SPEF, which is the sign-off's extraction (Views). In release 1.0 the comparison was run once by hand, on the routed design of run r3 at the slow corner in the functional mode, where inputs agreed within 0.5 ps and outputs had 7.0 to 34.8 ps more slack under the block's constraints.
+The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. ``make signoff-timer-compare`` runs the sign-off command's slack check twice on the routed design, under the block's constraints and under the hand-off SDCs, and compares every port at each mode and corner (runs/r10_signoff_ports.txt). On run r10, 750 of the 19,572 port checks failed: every ``core_clk`` input at the slow corner, in both modes, had 1.2 ps (setup) to 1.4 ps (hold) less slack under the hand-off SDC, against the comparison's 1 ps. The router's timer, which measures the offsets, puts the mean ``core_clk`` arrival 0.07 ps earlier than the sign-off timer on the same SPEF and so takes another reference register, whose early and late arrivals lie 1.3 ps further from the mean. The hand-off SDC is therefore the stricter at these inputs, and the miss is listed as open. The other inputs agreed within 0.8 ps. Outputs had 7.8 to 35.3 ps more slack under the block's constraints in the functional mode (``cfg_clk`` 7.8 to 14.2, ``byp_clk`` 10.7 to 25.8, ``core_clk`` 19.0 to 35.3 ps) and up to 53.3 ps in shift, so the hand-off SDC is the stricter at every output. On run r9 all port checks had passed, with inputs within 0.8 ps. On run r8 the inputs had missed by up to 5.4 ps, because the offsets were measured on the router's own extraction, which put the mean register arrivals up to 4.3 ps earlier than the sign-off's; they are now measured on the hand-off SPEF, which is the sign-off's extraction (Views). In release 1.0 the comparison was run once by hand, on the routed design of run r3 at the slow corner in the functional mode, where inputs agreed within 0.5 ps and outputs had 7.0 to 34.8 ps more slack under the block's constraints.
 
-The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r9 the inputs agreed within 1.7 ps and the outputs within 5.9 ps (run r8: 0.9 and 5.5 ps; release 1.0: 4.9 ps at the outputs). The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 4.7 ps optimistic at the fast one. The check allows 6 ps. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
+The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r10 the inputs agreed within 1.3 ps, and the outputs within 6.1 ps (run r9: 1.7 and 5.9 ps; release 1.0: 4.9 ps at the outputs). The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 5.1 ps optimistic at the fast one. The check allows 6 ps, and run r10 misses it at ``fo_valid``, whose register drives the pin at the south-west corner through eleven repeaters: the slow view gives that port 6.1 ps less setup slack than the routed design. The miss is on the safe side and is listed as open. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
 
 The offsets belong to one routed database, whose name and SHA-256 stand on the first line of each SDC. They must be regenerated with ``make handoff`` after any change of the clock tree, of the routing or by an ECO, since each of these moves the arrivals and the credit. Make does so whenever the database is newer than the SDC.
 
@@ -449,17 +449,18 @@ The static drop inside the block is signed off with the supply fed at the bump p
 
 The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle. These are estimates, since the macros have only abstract views, and every power and drop figure that includes them is an estimate too.
 
-On the sustained workload of the testbench (3,860 ns of the routed netlist at 850 MHz) the block draws 73.8 mW at the typical corner in release 1.1 (run r9), against 77.5 mW in release 1.0: 56.0 mW in the SRAMs at the budgets above, 5.3 mW in the flops (8.6 mW before the clock gates that synthesis adds), 4.1 mW in the clock trees with the gates and their copies, and 2.0 mW of leakage, almost all of it in the SRAM models. The static drop at that power is 1.26% on VDD and 1.38% on VSS (1.28% and 1.41% in release 1.0), against the block's limit of 2% on each rail. Both figures are estimates, since the SRAM power is. The SoC's own drop adds to the block's, so the SoC grid has the remaining share of the chip's budget.
+On the sustained workload of the testbench (3,860 ns of the routed netlist at 850 MHz) the block draws 73.8 mW at the typical corner in releases 1.1 and 1.2 (runs r9 and r10, 73.82 mW in both), against 77.5 mW in release 1.0. In run r9 it drew 56.0 mW in the SRAMs at the budgets above, 5.3 mW in the flops (8.6 mW before the clock gates that synthesis adds), 4.1 mW in the clock trees with the gates and their copies, and 2.0 mW of leakage, almost all of it in the SRAM models. The static drop at that power is 1.26% on VDD and 1.38% on VSS (1.28% and 1.41% in release 1.0), against the block's limit of 2% on each rail. Both figures are estimates, since the SRAM power is. The SoC's own drop adds to the block's, so the SoC grid has the remaining share of the chip's budget.
 
 Status
 ------
 
-Release 1.1 is run r9, ``make signoff`` from a clean checkout at commit 3598a0b. The sign-off command ended in SIGNOFF OPEN at ``amv``: every check passed but the release's own aim for cell area (10,754 um2 against 10,640), which the pending list names. The project's own checks passed (clock slew, skew and insertion at every tree pin, Vt and hold-buffer shares, clock layers, floorplan and scan rules on the routed design, the SRAM input hold, the scan shift through all 16 chains, and the four-state reset check). The pending list also names the nets into clock gates, which the clock-layer check counts as leaf nets: read with the gates as tree cells, 97 clock nets of run r9 have wire below M6, where release 1.0 had none. Release 1.0 (run r5, commit eea010b) ended in SIGNOFF PASS. Run r8 (commit e5c6121) was an earlier build of release 1.1, whose ``core_clk`` insertion delay was 5.9% over release 1.0. The figures that rest on the SRAMs' typical-only timing views and on the SRAM power budgets are estimates, as noted above.
+Release 1.2 is run r10, ``make signoff`` from a clean checkout at commit ed74e9c. The sign-off command ended in SIGNOFF OPEN at ``amv``: every check passed but release 1.1's own aim for cell area (10,760 um2 against 10,640), which the pending list names. The project's own checks passed (clock slew, skew and insertion at every tree pin, Vt and hold-buffer shares, clock layers with the clock gates counted as tree cells, floorplan and scan rules on the routed design, the SRAM input hold, the scan shift through all 16 chains, and the four-state reset check). Two hand-off comparisons missed their allowances, both on the safe side, and the pending list names them: the slow Liberty view at ``fo_valid`` (6.1 ps against 6 ps) and the ``core_clk`` inputs of the hand-off SDC at the slow corner against the sign-off timer (1.4 ps against 1 ps). Release 1.1 (run r9, commit 3598a0b) missed the clock-layer target, since the nets into its clock gates ran below M6, and release 1.2 replaces it. Release 1.0 (run r5, commit eea010b) ended in SIGNOFF PASS. The figures that rest on the SRAMs' typical-only timing views and on the SRAM power budgets are estimates, as noted above.
 
-Release 1.1 keeps the outline, the macro placement, the pin order and every port of release 1.0, so both placements of the block take the new views without change. What an integrator can see:
+Release 1.2 keeps the outline, the macro placement, the pin order and every port of releases 1.0 and 1.1, so both placements of the block take the new views without change. What an integrator can see against release 1.1:
 
-- Power on the workload falls from 77.5 to 73.8 mW, and the static drop changes by less than 0.04 points.
-- The clock pins in the slow Liberty view load the SoC's tree with ``core_clk`` 6.79 fF (6.10 in release 1.0), ``cfg_clk`` 4.03 fF (4.21) and ``byp_clk`` 2.56 fF (2.60).
-- The mean clock arrival of ``core_clk`` at SS is 250.9 ps against 251.8 ps, and the hand-off SDC's offsets change with it (table above). The SDCs, Liberty views and SPEF of release 1.1 must be used together.
-- The SPEF is now the sign-off's extraction, with about 8% less capacitance than the router's extraction that release 1.0 delivered.
-- Inside the block, 275 more clock gates cut the clocks of registers that hold their value, and the tree builder copies gates next to their registers (589 gates in all). They open while ``scan_en`` is 1, so scan shift is as before.
+- Power on the workload is 73.8 mW as before, and the static drop is unchanged (1.26% and 1.38%).
+- The clock pins in the slow Liberty view load the SoC's tree with ``core_clk`` 7.15 fF (6.79 in release 1.1), ``cfg_clk`` 4.04 fF (4.03) and ``byp_clk`` 2.56 fF (2.56).
+- The mean clock arrival of ``core_clk`` at SS is 252.9 ps against 250.9 ps, and the hand-off SDC's offsets change with it (table above). The SDCs, Liberty views and SPEF of release 1.2 must be used together.
+- Every clock net above the leaf buffers inside the block now runs on M6 and M7, the nets into the clock gates included, so the block's clock wire on M6 and M7 grows from 8,528 to 9,966 um.
+
+Against release 1.0, release 1.1 brought the rest: power fell from 77.5 to 73.8 mW, the SPEF became the sign-off's extraction (about 8% less capacitance than the router's extraction that release 1.0 delivered), and 275 more clock gates cut the clocks of registers that hold their value, with copies of the gates next to their registers (589 gates in all). The gates open while ``scan_en`` is 1, so scan shift is as before.
