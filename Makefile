@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # placed design, as the flow leaves it
 PLACED_DEF ?= build/flow/8_detail.def
@@ -33,6 +34,7 @@ PLACED_NETLIST ?= build/flow/8_detail.v
 
 test:
 	$(MAKE) bench
+	$(MAKE) eco-bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -74,10 +76,12 @@ early: $(PLACED_DEF)
 signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
-	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; \
+	$(MAKE) eco eco-views || status=1; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) eco-checks || status=1; \
+	exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
 handoff: views pin-orders-check handoff-reports
 
 clean:
-	rm -rf build/synth build/equiv build/signoff
+	rm -rf build/synth build/equiv build/signoff build/eco
