@@ -41,7 +41,7 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-x-sites
-	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad
+	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad eco-frozen-check-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage

@@ -65,6 +65,11 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-patch: $(ECO_DIR)/patch.txt
 eco: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds
 
+# the clock figures of release 1.2 (run r10) bound the ECO revision
+ECO_MAX_CLOCK_SLEW_PS = 58.8
+ECO_MAX_CORE_SKEW_PS = 67.3
+ECO_MAX_INSERTION = core_clk=307.4 cfg_clk=420
+
 # views, checks and reports of the ECO layout by the release's own rules; the
 # layout files are taken as they stand, so that no rule of the release flow rebuilds them
 ECO_LAYOUT = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.gds)
@@ -78,7 +83,9 @@ eco-views: $(ECO_LAYOUT)
 eco-checks: $(ECO_LAYOUT)
 	mkdir -p $(ECO_DIR)/checks
 	status=0; \
-	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers FINAL_DEF=$(ECO_FLOW_DIR)/final.def CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers FINAL_DEF=$(ECO_FLOW_DIR)/final.def CHECK_DIR=$(ECO_DIR)/checks \
+	  MAX_CLOCK_SLEW_PS=$(ECO_MAX_CLOCK_SLEW_PS) MAX_CORE_SKEW_PS=$(ECO_MAX_CORE_SKEW_PS) MAX_INSERTION="$(ECO_MAX_INSERTION)" || status=1; \
 	python3 scripts/check_floorplan.py $(ECO_FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt || status=1; \
 	$(MAKE) --no-print-directory sram-hold $(ECO_AS_FLOW) || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.rpt \
@@ -95,3 +102,24 @@ eco-handoff: eco-views
 eco-signoff-timer-compare: $(ECO_LAYOUT)
 	$(MAKE) --no-print-directory signoff-timer-compare $(ECO_AS_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) \
 	  SIGNOFF_COMPARE_DIR=$(ECO_DIR)/signoff_compare
+
+# the [frozen] table of the ECO's configuration against the cells that the ECO stage added and removed
+$(ECO_DIR)/patch_registers.txt: $(ECO_DIR)/patch.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["added_registers"]))' $< > $@
+
+.PHONY: eco-frozen-check eco-frozen-check-bad
+eco-frozen-check: $(ECO_FLOW_DIR)/final.def $(ECO_DIR)/patch_registers.txt
+	python3 scripts/eco_frozen.py $(ECO_FLOW_DIR)/eco1_cells.txt --patch-registers $(ECO_DIR)/patch_registers.txt \
+	  --start $(ECO_BASE_DB:.odb=.def) --check $(ECO_CONFIG)
+
+# a cell list that the committed table does not match must fail
+eco-frozen-check-bad:
+	python3 scripts/eco_frozen.py tests/cases/eco_cells_bad.txt --patch-registers tests/cases/eco_registers.txt \
+	  --start build/flow/final.def --check $(ECO_CONFIG); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "expected the frozen-table check to fail with 1, got $$status"; exit 1; fi
+	@echo "the frozen-table check fails on the bad cell list as expected"
+
+# the released testbench, unpatched, on the ECO revision's RTL
+.PHONY: eco-released-bench
+eco-released-bench: eco-src
+	signoff run signoff/amv_eco1_released_bench.toml --only lock,design,bench

@@ -146,8 +146,8 @@ foreach line $edits {
         error "no scan twin for $master_name"
       }
       set master [$db findMaster $twin($plain)_$flavour]
-      odb::dbInst_create $block $master $name
-      lappend added_registers $name
+      set inst [odb::dbInst_create $block $master [string map {\[ \\[ \] \\]} $name]]
+      lappend added_registers [$inst getName]
     }
     connect {
       lassign $words kind name pin net_name
@@ -319,6 +319,7 @@ foreach inst [$block getInsts] {
 # moves next to that register, so that the leaf keeps its wire and slew.
 dict for {name choices} $clock_choices {
   set inst [$block findInst $name]
+  set name [$inst getName]
   set here [centre $inst]
   set best ""
   foreach choice $choices {

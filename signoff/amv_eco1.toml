@@ -145,3 +145,281 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5650
+
+# written by scripts/eco_frozen.py from the ECO stage's cell list: the cells that the
+# patch removed (260) and its new registers (9), which join the clock tree
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "_077710_",
+  "_077711_",
+  "_082340_",
+  "_082341_",
+  "_082342_",
+  "_082343_",
+  "_082344_",
+  "_082345_",
+  "_082346_",
+  "_082347_",
+  "_082349_",
+  "_082350_",
+  "_082418_",
+  "_082419_",
+  "_082421_",
+  "_082422_",
+  "_082526_",
+  "_082527_",
+  "_082528_",
+  "_082534_",
+  "_082541_",
+  "_082549_",
+  "_082560_",
+  "_082572_",
+  "_082576_",
+  "_082577_",
+  "_082579_",
+  "_082581_",
+  "_082583_",
+  "_082589_",
+  "_082590_",
+  "_082591_",
+  "_082593_",
+  "_082595_",
+  "_082597_",
+  "_082599_",
+  "_082609_",
+  "_082610_",
+  "_082612_",
+  "_082614_",
+  "_082616_",
+  "_082618_",
+  "_082630_",
+  "_082631_",
+  "_082633_",
+  "_082635_",
+  "_082637_",
+  "_082639_",
+  "_082643_",
+  "_082644_",
+  "_082646_",
+  "_082648_",
+  "_082650_",
+  "_082652_",
+  "_082659_",
+  "_082660_",
+  "_082662_",
+  "_082664_",
+  "_082666_",
+  "_082668_",
+  "_082671_",
+  "_082672_",
+  "_082674_",
+  "_082676_",
+  "_082678_",
+  "_082680_",
+  "_082690_",
+  "_082691_",
+  "_082693_",
+  "_082695_",
+  "_082697_",
+  "_082699_",
+  "_082703_",
+  "_082704_",
+  "_082705_",
+  "_082707_",
+  "_082709_",
+  "_082711_",
+  "_082713_",
+  "_082718_",
+  "_082719_",
+  "_082721_",
+  "_082723_",
+  "_082725_",
+  "_082727_",
+  "_082731_",
+  "_082732_",
+  "_082733_",
+  "_082735_",
+  "_082737_",
+  "_082739_",
+  "_082741_",
+  "_082746_",
+  "_082747_",
+  "_082748_",
+  "_082750_",
+  "_082752_",
+  "_082754_",
+  "_082756_",
+  "_082759_",
+  "_082760_",
+  "_082761_",
+  "_082763_",
+  "_082765_",
+  "_082767_",
+  "_082769_",
+  "_082772_",
+  "_082773_",
+  "_082775_",
+  "_082777_",
+  "_082779_",
+  "_082781_",
+  "_082785_",
+  "_082786_",
+  "_082787_",
+  "_082789_",
+  "_082791_",
+  "_082793_",
+  "_082795_",
+  "_082951_",
+  "_083028_",
+  "_083041_",
+  "_083043_",
+  "_083119_",
+  "_083152_",
+  "_083153_",
+  "_083154_",
+  "_083155_",
+  "_083156_",
+  "_083163_",
+  "_083233_",
+  "_083235_",
+  "_083236_",
+  "_083237_",
+  "_083238_",
+  "_083239_",
+  "_085713_",
+  "_085714_",
+  "_085715_",
+  "_085716_",
+  "_085717_",
+  "_085718_",
+  "_085719_",
+  "_085725_",
+  "_085726_",
+  "_085790_",
+  "_085791_",
+  "_085792_",
+  "_085793_",
+  "_085796_",
+  "_085798_",
+  "_085799_",
+  "_085800_",
+  "_085801_",
+  "_085802_",
+  "_085803_",
+  "_085804_",
+  "_085805_",
+  "_085806_",
+  "_085810_",
+  "_085811_",
+  "_085861_",
+  "_085862_",
+  "_085908_",
+  "_085909_",
+  "_086034_",
+  "_086035_",
+  "_086036_",
+  "_086037_",
+  "_086038_",
+  "_086039_",
+  "_086040_",
+  "_086041_",
+  "_086042_",
+  "_086043_",
+  "hold46648",
+  "hold46649",
+  "hold46664",
+  "hold46665",
+  "hold46666",
+  "hold46667",
+  "hold46690",
+  "hold46691",
+  "hold46692",
+  "hold46693",
+  "hold46694",
+  "hold46695",
+  "hold46696",
+  "hold46697",
+  "hold46698",
+  "hold46699",
+  "hold46700",
+  "hold46701",
+  "hold46702",
+  "hold46703",
+  "hold46704",
+  "hold46705",
+  "hold46706",
+  "hold46707",
+  "hold46708",
+  "hold46709",
+  "hold46710",
+  "hold46711",
+  "hold46712",
+  "hold46713",
+  "hold46714",
+  "hold46715",
+  "hold46716",
+  "hold46717",
+  "hold46718",
+  "hold46719",
+  "hold46720",
+  "hold46721",
+  "hold46722",
+  "hold46723",
+  "hold46724",
+  "hold46725",
+  "hold46726",
+  "hold46727",
+  "hold46728",
+  "hold46729",
+  "hold46730",
+  "hold46733",
+  "hold46734",
+  "hold46739",
+  "hold46740",
+  "hold46741",
+  "hold46742",
+  "hold46745",
+  "hold46746",
+  "hold46747",
+  "hold46748",
+  "hold46749",
+  "hold46750",
+  "hold49430",
+  "rebuffer10010",
+  "rebuffer1432",
+  "rebuffer1433",
+  "rebuffer1436",
+  "rebuffer16715",
+  "rebuffer30096",
+  "rebuffer30338",
+  "rebuffer30339",
+  "rebuffer32249",
+  "rebuffer43850",
+  "rebuffer43851",
+  "rebuffer43852",
+  "rebuffer43853",
+  "rebuffer43854",
+  "rebuffer43855",
+  "rebuffer43856",
+  "rebuffer43857",
+  "rebuffer43858",
+  "rebuffer5279",
+  "rebuffer9193",
+  "remap38636",
+  "remap38975",
+  "remap38976",
+  "remap39053",
+  "remap39632",
+  "u_axi_regs.error_clear\\[2\\]$_DFF_P_",
+  "u_core_status.error_clear_seen\\[2\\]$_DFF_P_",
+  "u_core_status.error_flags\\[2\\]$_DFF_P_",
+  "u_intake.last_ctu_taken$_DFFE_PP_",
+  "u_intake.outside$_DFF_P_",
+  "u_intake.outside_taken$_DFF_P_",
+  "u_intake.settle_wait\\[0\\]$_DFF_P_",
+  "u_intake.settle_wait\\[1\\]$_DFF_P_",
+  "u_intake.start_carried$_DFFE_PP_",
+]
+reason = "the gates and repeaters of the changed cones that the patch leaves without loads are removed, and the new registers of the patch join the clock tree at existing leaf nets"
