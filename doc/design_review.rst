@@ -178,6 +178,61 @@ For release 1.1 the tree builder may copy a clock gate so that each copy drives 
      - Accepted with its measure. In ``k4`` the sign-off's worst ``func`` hold equalled the ECO stage's last figure (+10.0 ps). Two corners loaded in one session give other reference registers than one corner alone (1.7 ps on ``byp_in_data[160]`` in ``k3``).
      - sign-off ``slack``
 
+Functional ECO 1: descriptors outside the picture
+-------------------------------------------------
+
+Release 1.3 changes the function: a CU descriptor outside the picture is taken and discarded, sets ``ERROR.outside``, and ``ID`` reads 0x414D5602 (Peppermint-AMV interface, Descriptors outside the picture). The plan of the change was reviewed before its RTL was written, from the requirements, the interface of release 1.2 and the plan alone. The decisions below are in the specification and the interface. The runs named are those of the patched testbench (``eco/tb.patch``) in the sign-off of the ECO configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - disposition
+     - covered by
+   * - 28
+     - An outside CU writes no store, so a later CU can read, as available, a unit that it covers inside the picture: at y = -1 in the next CTU row through the copy of row 31, and at x = -1 in the next CTU of the row through the left column set. After a core reset such a unit may never have been written.
+     - serious
+     - Accepted and stated. The change must write no store, so such a read returns what the store last held there, or undefined motion after a core reset, and ``ERROR.outside`` marks the picture as corrupt. The model keeps the stores across CTUs and pictures, and the directed pictures read only entries written since the reset.
+     - ``+test=outside`` and ``+test=outside_random`` (reads at x = -1 and y = -1 of units that an outside CU left), checked against the model
+   * - 29
+     - If an outside CU could be taken sooner than a kept CU in its place, a carried CTU end could meet the write-back's own CTU end, or start a copy of row 31 before the previous CU's edge writes.
+     - serious
+     - Fixed. An outside CU is taken under every condition of the acceptance interlock for a kept CU, and one that carries ``last_ctu`` also waits for the previous copy. The RTL asserts that the two CTU ends never fire together.
+     - ``+test=outside`` (outside CUs with ``last_ctu`` after kept CUs, back to back), RTL assertions in every run
+   * - 30
+     - The CTU values of a CU that starts its own CTU settle up to three cycles after the take, so a CTU end requested at the take uses the previous CTU's column, column count and last-row flag.
+     - serious
+     - Fixed. The carried CTU end is requested two cycles after the take, from settled values, and the next take comes at the fifth edge at the earliest.
+     - ``+test=outside`` (one-CU CTUs outside, CTU rows beyond the picture, next row reading the copy)
+   * - 31
+     - The carried CTU start is set by an outside first CU of a picture and cleared by a first CU of a picture, without a rule for which wins.
+     - moderate
+     - Fixed. A first CU of a picture sets it when it is outside and clears it when it is kept.
+     - ``+test=outside`` (first CU of a picture outside, followed by outside and kept CUs)
+   * - 32
+     - Whether an outside CU sets ``ERROR.discarded`` and ``STATUS.busy`` was left open.
+     - moderate
+     - Fixed. ``ERROR.discarded`` is set only by CUs discarded while waiting for a first CU, ``ERROR.outside`` only by outside CUs, and an outside CU does not raise ``STATUS.busy``.
+     - ``+test=outside_control`` (``ERROR`` and ``STATUS`` after each case)
+   * - 33
+     - A clear of ``ERROR`` in flight at a register reset was said to be lost, which the interface's rule of one clear a write already rules out.
+     - minor
+     - Fixed by deleting the sentence. The released rules of Requests on one register hold.
+     - ``+test=outside_control``
+   * - 34
+     - The interface still required every CU to lie inside the picture, and ``PIC_SIZE`` values outside 1 to 960 and 1 to 540 had no outcome.
+     - minor
+     - Fixed. The interface marks that rule as the released revision's. A width or height of 0 makes every CU outside, and other values outside the range stay unsupported.
+     - ``+test=outside`` (``PIC_SIZE`` of 0)
+   * - 35
+     - The figures of release 1.2 are tighter than the specification's targets, so the ECO could fail on a bar that the specification does not set, and the frozen clock tree must admit new registers at existing leaf nets.
+     - minor
+     - Accepted. The ECO's configuration includes the locked limits unchanged and holds the figures of release 1.2 as its own goals, as this job asks. The frozen table lists the new registers under ``except``.
+     - sign-off of ``signoff/amv_eco1.toml`` (``frozen``, ``goals``)
+
 Margins watched
 ---------------
 

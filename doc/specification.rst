@@ -3,7 +3,7 @@ Peppermint-AMV specification
 
 Peppermint-AMV derives the affine motion of AVS3 coding units and expands it into a motion field of 4x4 or 8x8 subblocks. It takes one 192-bit CU descriptor at a time from the entropy decoder, builds the affine merge list of five candidates or the affine AMVP list of two candidates for each reference list, sets up the 4- or 6-parameter model, and evaluates the model in ``LANES`` parallel lanes. The field goes to motion compensation at up to four MV pairs a cycle, and the right column and bottom row of every CU are written back into the CTU motion store, from which later CUs read their neighbours. A 512-bit sample bus from the reconstruction block to the loop filter passes through in three flop stages on its own clock. The block is hardened flat and placed twice in the decoder SoC, once in each decoder core.
 
-The ports, the descriptor and beat layouts, the registers and the resets are given in Peppermint-AMV interface. This document gives the function behind them, the stores, the schedule, and the physical plan.
+The ports, the descriptor and beat layouts, the registers and the resets are given in Peppermint-AMV interface. This document gives the function behind them, the stores, the schedule, and the physical plan. It covers the released revision (release 1.2) and the ECO revision (release 1.3), which differ only in the handling of CUs outside the picture (Peppermint-AMV interface, Revisions).
 
 Units
 -----
@@ -16,7 +16,7 @@ Units
      - function
    * - intake
      - ``amv_intake``
-     - input register, descriptor decode, CTU and picture tracking, acceptance interlock
+     - input register, descriptor decode, CTU and picture tracking, acceptance interlock, and in the ECO revision the judgement of CUs outside the picture
    * - neighbour fetch
      - ``amv_fetch``
      - neighbour positions, availability, bank mapping, reads of the field, line and CP stores
@@ -70,7 +70,7 @@ Coordinates
 
 Units are 4x4 luma samples. A CTU holds 32x32 units, with unit (0, 0) at its top left. The current CU has its top-left unit at (``xc``, ``yc``) = (``cu_x``, ``cu_y``), a width ``W`` = 2^``log2_w`` and height ``H`` = 2^``log2_h`` in samples, and ``wu`` = W/4, ``hu`` = H/4 units.
 
-The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. Every CU lies inside the picture.
+The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. In the released revision every CU lies inside the picture. The ECO revision discards a CU that does not (see Descriptors outside the picture).
 
 Neighbour positions
 ~~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ The column sets and the CP stores swap roles at the first CU of each CTU: the se
    * - 236:235, 238:237
      - L0 and L1 reference index
 
-After a core reset every store is undefined. The availability rules read only what the current picture has written: the field store only for decoded units of the current CTU, the column set only of the left CTU of the same row, the line store only below the first CTU row, and a CP store only at an index that an affine unit of its CTU names.
+After a core reset every store is undefined. The availability rules read only what the current picture has written: the field store only for decoded units of the current CTU, the column set only of the left CTU of the same row, the line store only below the first CTU row, and a CP store only at an index that an affine unit of its CTU names. In the ECO revision a CU outside the picture is the exception (see Descriptors outside the picture, Stores after an outside CU).
 
 Candidate lists
 ---------------
@@ -386,10 +386,77 @@ After the last CU of a CTU, the bottom row is copied into the line store, except
 
 The first CU of the next CTU of the same row, at unit (0, 0), reads position B2 at column 16 ``ctu_col`` - 1, which the copy has just written. It sees that column, and the first column of the affine CU that covers it, as they stood before the copy. The fetch unit holds these two entries in registers, taken from the line store before the copy writes them. No other position of the next CTU reads a column of the previous CTU.
 
+In the ECO revision an outside CU that carries ``last_ctu`` also ends its CTU. The intake requests the CTU end from the write-back with the CTU's column, its column count inside the picture and its last-row flag. It makes the request once these values and the picture's rows have settled for the outside CU's CTU, and before the next take is possible, so the next CU sees the capture busy in the acceptance interlock. The write-back then captures the two held entries and, except in the picture's last CTU row, copies row 31 into the line store for the CTU's columns inside the picture, as at the end of any CTU. The request is made only for a CTU row inside the picture (``ctu_row`` < ``(height + 15) >> 4``). For a CTU row beyond the picture nothing is captured or copied.
+
+The write-back's CTU end is the OR of this request and the field generator's, which comes with the first quad of a last CU, and takes the column, column count and last-row flag of the one that fires. The two never fire in the same cycle, because the intake takes the outside CU only after the previous CU's edge writes and the copy are done.
+
 Ordering
 ~~~~~~~~
 
 The intake takes CU N+1 only after every store write of CU N has been made: its edge units in the field store and column set, and its CP store entry. After the last CU of a CTU it also waits until the two entries above are held, and before the first CU of a new CTU row until the copy has been written. Field store writes of the next CTU wait until the copy has read row 31. Neighbour reads take priority over queued writes and over the copy.
+
+In the ECO revision an outside CU is taken only under every condition that a kept CU in its place would meet: the input register holds no kept CU, the builders are idle, the previous CU's edge writes and held-entry capture are done, and for the first CU of a CTU row the previous copy is done. An outside CU that carries ``last_ctu`` also waits until the previous copy is done.
+
+After an outside take the intake's derived CTU values (column count, next column, wrap and last-row flag) take up to three cycles to settle. The intake raises ``ci_ready`` again only after they have settled and any carried CTU end has been requested, so the next CU is taken at the fifth edge after the outside take at the earliest.
+
+Descriptors outside the picture
+-------------------------------
+
+This section applies to the ECO revision only. Peppermint-AMV interface, CU descriptor, gives the outcome of a CU outside the picture at the ports and registers. The intake discards such a CU after its transfer, with no list build, no beats and no write to the field, line or CP stores.
+
+Judgement
+~~~~~~~~~
+
+The intake judges the held descriptor with the CTU position that the CU takes (see Coordinates) and the picture's ``width`` and ``height`` in 8-sample units. The CU is outside when one of the following holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outside when
+   * - right
+     - 16 ``ctu_col`` + ``xc``/2 + W/8 > ``width``
+   * - below
+     - 16 ``ctu_row`` + ``yc``/2 + H/8 > ``height``
+   * - row
+     - ``ctu_row`` >= ``(height + 15) >> 4``
+
+The row condition follows from the below condition, but it is judged on its own because the intake's derived count of rows left in the picture wraps for a CTU row beyond the picture. The judgement is registered from the held descriptor and the settled CTU values, alongside ``ci_ready``. For a first CU of a picture it uses the same ``PIC_SIZE`` value that is latched for the picture at that take. A CU that arrives while the core waits for a first CU after a core reset is discarded without a judgement, since the core has no picture size.
+
+CTU position and carried CTU start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctu_col``, ``ctu_row`` and the CTU parity advance at an outside take exactly as at a kept one, so later CUs keep their places. An outside first CU of a picture still starts the picture: it latches ``CTRL.bipred_zero`` and ``PIC_SIZE`` and ends the wait for a first CU.
+
+An outside CU that carries ``first_ctu`` or ``first_pic`` sets a carried-start flag. The next CU that the intake keeps is passed to the core with ``first_ctu`` set, so the neighbour fetch starts an empty CTU (``decoded[x]`` = 0 for every x) and the affine CU index restarts at 0. The column-set and CP-store roles follow the CTU parity, which has already advanced at the outside take. Every kept CU clears the flag, a first CU of a picture included, and a core reset clears it.
+
+Stores after an outside CU
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An outside CU writes no store, so the stores keep what they held before it. A later CU reads the units that the outside CU covers inside the picture as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - later CU
+     - source
+     - content
+   * - same CTU
+     - field store
+     - unavailable, since ``decoded[x]`` does not advance for the outside CU
+   * - next CTU of the row, x = -1
+     - left column set
+     - the units as the set last held them, written by a CU of the CTU two before in the row (the sets alternate), undefined if none since the last core reset
+   * - next CTU row, y = -1
+     - line store, from the copy of row 31 at the carried CTU end
+     - the row-31 units of the field store as a CU of an earlier CTU left them, undefined if none since the last core reset
+   * - model of an affine entry read there
+     - left CP store for a column-set entry, line store columns ``c0`` and ``c1`` for a line entry (see Neighbour motion)
+     - the CP store entry that the affine CU index names, or the two columns, as they stand
+
+The column-set case arises only when the outside CU lies at the right edge of its CTU and only partly below the picture. When it lies right of the picture, the next CTU starts a new row, where x = -1 is outside the picture. The line-store case arises only for an outside CU that crosses the picture's right edge in a CTU row that is not the last. These reads are available, with the motion, affine flag, geometry and CP index that the entry holds, and the reading CU is derived from them as from any other entry.
+
+The reference model therefore keeps the field store's row 31, the column sets and the CP stores as the store map holds them across CTUs, and marks an entry undefined only after a core reset. The directed tests read only entries written since the last core reset.
 
 Schedule
 --------
@@ -627,6 +694,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes no RTL; its synthesis measures 7,277 um2 of cells (49,945 cells), since the clock gates replace the enable multiplexers, on the same outline.
+
+ECO revision
+~~~~~~~~~~~~
+
+Release 1.3 is built as functional ECO 1 on the routed database of release 1.2 (commit ed74e9c). The released RTL and flow scripts are unchanged and still rebuild release 1.2. The RTL, reference model and testbench changes of the ECO revision are patches, which the build applies to a copy of the sources. The patched RTL is synthesized and compared with the released netlist register by register, and the fan-in cones of the changed registers are copied into the routed database. The block has no spare cells, so the ECO places the new cells in free sites near their loads and reroutes on every layer, base layers included (an all-layer ECO), with every existing cell held in place. New flops are scan flops on the nearest chain of their clock domain and join the clock tree at existing leaf nets. The ECO has its own sign-off configuration, with the limits of Physical targets unchanged.
 
 Timing budget
 ~~~~~~~~~~~~~
