@@ -120,6 +120,11 @@ eco-frozen-check-bad:
 	@echo "the frozen-table check fails on the bad cell list as expected"
 
 # the released testbench, unpatched, on the ECO revision's RTL
-.PHONY: eco-released-bench
+.PHONY: eco-released-bench eco-picture
 eco-released-bench: eco-src
 	signoff run signoff/amv_eco1_released_bench.toml --only lock,design,bench
+
+# small picture of the ECO layout with the cells that the ECO added in red
+eco-picture: $(ECO_FLOW_DIR)/picture.png
+$(ECO_FLOW_DIR)/picture.png: scripts/layout_picture.py $(ECO_FLOW_DIR)/final.def
+	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ --mark $(ECO_FLOW_DIR)/eco1_cells.txt $(ECO_FLOW_DIR)/final.def

@@ -330,7 +330,11 @@ def main():
             return references[net]
         value = new.value(net)
         name, pin = new.driver[net]
-        if value in existing:
+        constant = value in (0, new.mask)
+        if constant and name not in ("<port>",) and new.cells.get(name, ("",))[0].startswith("TIE"):
+            # a tie of its own: a routed net that read constant on the patterns need not be one
+            found = tie_high() if value else tie_low()
+        elif value in existing and not constant:
             found = {"net": existing[value][1]}
         elif name == "<port>":
             raise SystemExit(f"port {pin} is not in the routed database")
@@ -404,14 +408,18 @@ def main():
         return base_gate
 
     def tie_high():
-        mask = base.mask
-        if mask in existing and not existing[mask][0]:
-            return {"net": existing[mask][1]}
         name = args.prefix + "tie_high"
         if name not in new_cells:
             new_cells[name] = {"name": name, "cell": "TIEHIx1_ASAP7_75t_L", "source": None,
                                "pins": {"H": {"net": name + "_H", "created": True}}}
         return {"net": name + "_H", "created": True}
+
+    def tie_low():
+        name = args.prefix + "tie_low"
+        if name not in new_cells:
+            new_cells[name] = {"name": name, "cell": "TIELOx1_ASAP7_75t_L", "source": None,
+                               "pins": {"L": {"net": name + "_L", "created": True}}}
+        return {"net": name + "_L", "created": True}
 
     def open_gate(register):
         base_gate = clock_gate_of(base, base.cells[register][1]["CLK"])
@@ -529,7 +537,9 @@ def main():
         "added_registers": [point.split(":", 1)[1] for point in added],
         "removed_registers": [point.split(":", 1)[1] for point in removed],
         "endpoints": endpoints,
-        "cells": sorted(new_cells.values(), key=lambda item: int(item["name"][len(args.prefix):])),
+        "cells": sorted(new_cells.values(), key=lambda item: (not item["name"][len(args.prefix):].isdigit(),
+                                                               int(item["name"][len(args.prefix):]) if item["name"][len(args.prefix):].isdigit() else 0,
+                                                               item["name"])),
         "gate_enables": gate_edits,
     }
     with open(args.out, "w") as handle:

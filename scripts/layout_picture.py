@@ -17,7 +17,18 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--scale", type=float, default=2.0, help="pixels a um")
 parser.add_argument("--layers", default="M6,M7", help="layers of the clock trunk")
+parser.add_argument("--mark", help="cell list whose 'added' cells are drawn in red")
 args = parser.parse_args()
+
+marked = set()
+if args.mark:
+    with open(args.mark) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "added":
+                marked.add(words[1])
+    if not marked:
+        sys.exit("layout picture: no added cells in %s" % args.mark)
 
 masters = read_lef(args.lef)
 trunk_layers = set(args.layers.split(","))
@@ -59,7 +70,7 @@ with open(args.def_file) as handle:
                         sys.exit("layout picture: %s of %s has no LEF" % (master, name))
                     size = masters[master]
                     width, height = (size.height, size.width) if orient in ("E", "W", "FE", "FW") else (size.width, size.height)
-                    cells.append((master, int(x) / units, int(y) / units, width, height))
+                    cells.append((master, int(x) / units, int(y) / units, width, height, name in marked))
             else:
                 if "+ USE CLOCK" not in text:
                     continue
@@ -83,7 +94,7 @@ width = int(round((die[2] - die[0]) * scale)) + 1
 height = int(round((die[3] - die[1]) * scale)) + 1
 density = numpy.zeros((height, width))
 image = numpy.zeros((height, width), dtype=numpy.uint8)
-SRAM, EDGE, TRUNK, DIE = 16, 17, 18, 19
+SRAM, EDGE, TRUNK, DIE, MARK = 16, 17, 18, 19, 20
 
 
 def box(x0, y0, x1, y1):
@@ -92,7 +103,10 @@ def box(x0, y0, x1, y1):
 
 
 macros = []
-for master, x, y, w, h in cells:
+marks = []
+for master, x, y, w, h, mark in cells:
+    if mark:
+        marks.append((x + w / 2, y + h / 2))
     if masters[master].kind == "BLOCK":
         macros.append((x, y, x + w, y + h))
     elif not skip_cell.match(master):
@@ -107,10 +121,15 @@ for x0, y0, x1, y1 in macros:
 for x0, y0, x1, y1 in trunk:
     left, bottom, right, top = box(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
     image[bottom:top + 1, left:right + 1] = TRUNK
+for x, y in marks:
+    column, row = int((x - die[0]) * scale), int((y - die[1]) * scale)
+    image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = MARK
+if args.mark and len(marks) != len(marked):
+    sys.exit("layout picture: %d of the %d marked cells are not placed in %s" % (len(marked) - len(marks), len(marked), args.def_file))
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = DIE
 image = image[::-1]
 
-palette = [(int(20 + 140 * level / 15),) * 3 for level in range(16)] + [(40, 70, 140), (120, 160, 230), (255, 200, 0), (255, 255, 255)]
+palette = [(int(20 + 140 * level / 15),) * 3 for level in range(16)] + [(40, 70, 140), (120, 160, 230), (255, 200, 0), (255, 255, 255), (230, 30, 30)]
 
 
 def chunk(kind, data):
@@ -122,4 +141,4 @@ with open(args.png, "wb") as handle:
     handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0))
                  + chunk(b"PLTE", bytes(value for colour in palette for value in colour))
                  + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-print("layout picture %s, %d x %d pixels, %d cells, %d SRAMs, %d trunk segments" % (args.png, width, height, len(cells), len(macros), len(trunk)))
+print("layout picture %s, %d x %d pixels, %d cells, %d SRAMs, %d trunk segments, %d marked cells" % (args.png, width, height, len(cells), len(macros), len(trunk), len(marks)))

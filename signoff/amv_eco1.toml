@@ -132,7 +132,7 @@ max = 18
 # a repair cell or a changed clock-gate enable can touch
 [[goal]]
 figure = "cells_added"
-max = 782
+max = 788
 
 [[goal]]
 figure = "cells_removed"
@@ -144,7 +144,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5650
+max = 5663
 
 # written by scripts/eco_frozen.py from the ECO stage's cell list: the cells that the
 # patch removed (260) and its new registers (9), which join the clock tree
