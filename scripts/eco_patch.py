@@ -325,6 +325,39 @@ def main():
     new_cells = {}
     references = {}
 
+    # A net of the new netlist is sampled when it and every net of its cone took
+    # each value on at least one pattern in 32. Where a rare condition in its cone never came
+    # true, a routed net of equal values may still differ in function, so only
+    # sampled nets are joined to routed ones; the rest are copied gate by gate.
+    sampled = {}
+
+    def is_sampled(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in sampled:
+                stack.pop()
+                continue
+            name, pin = new.driver[current]
+            if name == "<port>" or new.kind(name) in ("register", "macro", "clock_gate"):
+                sampled[current] = True
+                stack.pop()
+                continue
+            cell, pins = new.cells[name]
+            if cell.startswith("TIE"):
+                sampled[current] = True
+                stack.pop()
+                continue
+            inputs = [n for p, n in pins.items() if not library.is_output(cell, p)]
+            missing = [n for n in inputs if n not in sampled]
+            if missing:
+                stack.extend(missing)
+                continue
+            ones = bin(new.value(current)).count("1")
+            sampled[current] = min(ones, args.width - ones) >= args.width // 32 and all(sampled[n] for n in inputs)
+            stack.pop()
+        return sampled[net]
+
     def reference(net):
         if net in references:
             return references[net]
@@ -334,7 +367,7 @@ def main():
         if constant and name not in ("<port>",) and new.cells.get(name, ("",))[0].startswith("TIE"):
             # a tie of its own: a routed net that read constant on the patterns need not be one
             found = tie_high() if value else tie_low()
-        elif value in existing and not constant:
+        elif value in existing and is_sampled(net):
             found = {"net": existing[value][1]}
         elif name == "<port>":
             raise SystemExit(f"port {pin} is not in the routed database")

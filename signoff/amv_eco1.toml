@@ -132,7 +132,7 @@ max = 18
 # a repair cell or a changed clock-gate enable can touch
 [[goal]]
 figure = "cells_added"
-max = 788
+max = 1144
 
 [[goal]]
 figure = "cells_removed"
@@ -144,10 +144,10 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5663
+max = 6978
 
 # written by scripts/eco_frozen.py from the ECO stage's cell list: the cells that the
-# patch removed (260) and its new registers (9), which join the clock tree
+# patch removed (383) and its new registers (9), which join the clock tree
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
@@ -172,8 +172,12 @@ except = [
   "_082527_",
   "_082528_",
   "_082534_",
+  "_082537_",
   "_082541_",
   "_082549_",
+  "_082556_",
+  "_082557_",
+  "_082558_",
   "_082560_",
   "_082572_",
   "_082576_",
@@ -282,12 +286,30 @@ except = [
   "_083155_",
   "_083156_",
   "_083163_",
+  "_083218_",
+  "_083220_",
+  "_083222_",
+  "_083223_",
+  "_083224_",
+  "_083227_",
+  "_083228_",
+  "_083231_",
+  "_083232_",
   "_083233_",
+  "_083234_",
   "_083235_",
   "_083236_",
   "_083237_",
   "_083238_",
   "_083239_",
+  "_085659_",
+  "_085660_",
+  "_085661_",
+  "_085662_",
+  "_085663_",
+  "_085710_",
+  "_085711_",
+  "_085712_",
   "_085713_",
   "_085714_",
   "_085715_",
@@ -297,6 +319,51 @@ except = [
   "_085719_",
   "_085725_",
   "_085726_",
+  "_085729_",
+  "_085730_",
+  "_085735_",
+  "_085736_",
+  "_085743_",
+  "_085747_",
+  "_085748_",
+  "_085749_",
+  "_085753_",
+  "_085754_",
+  "_085755_",
+  "_085756_",
+  "_085757_",
+  "_085758_",
+  "_085759_",
+  "_085760_",
+  "_085761_",
+  "_085762_",
+  "_085763_",
+  "_085764_",
+  "_085765_",
+  "_085766_",
+  "_085767_",
+  "_085768_",
+  "_085769_",
+  "_085770_",
+  "_085771_",
+  "_085772_",
+  "_085773_",
+  "_085774_",
+  "_085775_",
+  "_085776_",
+  "_085777_",
+  "_085778_",
+  "_085779_",
+  "_085780_",
+  "_085781_",
+  "_085782_",
+  "_085783_",
+  "_085784_",
+  "_085785_",
+  "_085786_",
+  "_085787_",
+  "_085788_",
+  "_085789_",
   "_085790_",
   "_085791_",
   "_085792_",
@@ -311,8 +378,52 @@ except = [
   "_085804_",
   "_085805_",
   "_085806_",
+  "_085808_",
+  "_085809_",
   "_085810_",
   "_085811_",
+  "_085812_",
+  "_085813_",
+  "_085814_",
+  "_085815_",
+  "_085816_",
+  "_085817_",
+  "_085818_",
+  "_085819_",
+  "_085820_",
+  "_085821_",
+  "_085822_",
+  "_085823_",
+  "_085824_",
+  "_085825_",
+  "_085826_",
+  "_085827_",
+  "_085828_",
+  "_085829_",
+  "_085830_",
+  "_085831_",
+  "_085832_",
+  "_085833_",
+  "_085834_",
+  "_085835_",
+  "_085836_",
+  "_085837_",
+  "_085838_",
+  "_085839_",
+  "_085840_",
+  "_085841_",
+  "_085842_",
+  "_085843_",
+  "_085844_",
+  "_085845_",
+  "_085848_",
+  "_085849_",
+  "_085850_",
+  "_085851_",
+  "_085852_",
+  "_085853_",
+  "_085856_",
+  "_085860_",
   "_085861_",
   "_085862_",
   "_085908_",
@@ -391,7 +502,15 @@ except = [
   "rebuffer1432",
   "rebuffer1433",
   "rebuffer1436",
+  "rebuffer16132",
   "rebuffer16715",
+  "rebuffer17224",
+  "rebuffer17225",
+  "rebuffer17226",
+  "rebuffer17227",
+  "rebuffer17228",
+  "rebuffer17229",
+  "rebuffer17628",
   "rebuffer30096",
   "rebuffer30338",
   "rebuffer30339",
@@ -405,12 +524,16 @@ except = [
   "rebuffer43856",
   "rebuffer43857",
   "rebuffer43858",
+  "rebuffer44379",
+  "rebuffer5236",
   "rebuffer5279",
   "rebuffer9193",
   "remap38636",
   "remap38975",
   "remap38976",
   "remap39053",
+  "remap39535",
+  "remap39536",
   "remap39632",
   "u_axi_regs.error_clear\\[2\\]$_DFF_P_",
   "u_core_status.error_clear_seen\\[2\\]$_DFF_P_",
