@@ -97,8 +97,31 @@ proc find_net {name} {
 set base_cells [dict create]
 foreach inst [$block getInsts] {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
-    dict set base_cells [$inst getName] [$inst getPlacementStatus]
+    dict set base_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
   }
+}
+
+# The repair steps can shift a cell of the release by a site although it is
+# held; every such cell goes back to its place before the new cells are legalized.
+proc restore_base_places {{check 0}} {
+  global base_cells block
+  set count 0
+  dict for {name entry} $base_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $entry status location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      if {$check} {
+        error "[$inst getName] of the release moved from $location to [$inst getLocation]"
+      }
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr count
+    }
+  }
+  puts "eco1: $count cells of the release put back in place"
 }
 set base_nets [dict create]
 foreach net [$block getNets] {
@@ -369,6 +392,7 @@ foreach name $added_registers {
 }
 
 # legal places for the new cells only
+restore_base_places
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -573,6 +597,7 @@ for {set round 1} {$round <= $eco1_rounds} {incr round} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  restore_base_places
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -607,6 +632,7 @@ for {set round 1} {$round <= $eco1_rounds} {incr round} {
   global_connect
   extract
 }
+restore_base_places 1
 violations
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end

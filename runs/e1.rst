@@ -1,7 +1,7 @@
 e1: functional ECO 1, development of the ECO stage
 ===================================================
 
-Runs ``e1a`` and ``e1b`` developed the ECO stage (eco/eco1.tcl) and the patch script (scripts/eco_patch.py) on the routed database of run ``r10`` (release 1.2, commit ed74e9c), from work trees before commit 2866abe. Their layouts were not signed off as a whole. Timing figures are the stage's own, on the open extractor's parasitics in the router's timer at the slow corner; the sign-off's figures are in the record of run ``e2``.
+Runs ``e1a`` to ``e1d`` developed the ECO stage (eco/eco1.tcl) and the patch script (scripts/eco_patch.py) on the routed database of run ``r10`` (release 1.2, commit ed74e9c), from work trees before commit 2866abe. Their layouts were not signed off as a whole. Timing figures are the stage's own, on the open extractor's parasitics in the router's timer at the slow corner; the sign-off's figures are in the record of run ``e2``.
 
 Finding the changed registers
 -----------------------------
@@ -22,7 +22,7 @@ The first version of eco/rtl.patch changed 138 endpoints and added 9 registers, 
 * The scan chain trace stopped at ``scan_in[13]``, whose port buffer drives a pair of repair inverters; the trace now passes inverters too.
 * The new ``cfg_clk`` register ``u_axi_regs.error_clear[2]`` was placed at the mean of its loads, far from the leaf net that it was given. The leaf's slew rose to 107.9 ps at its buffer and 138.2 ps at the new register, and hold at ``u_axi_regs.ar_word[0]`` on the same leaf fell to -0.6 ps. A new register now moves beside the nearest register of the leaf net that it joins.
 
-The setup slack then swung between +25.6 and +50.3 ps from one repair round to the next at ``u_intake.pic_width[8]``. Its path ran from the CTU position through the judgement's adders (a chain of full-adder and majority gates) into the latch enable of the picture size, and through three hold buffers that repair had put on the mux output, which the short path from the register domain shares. The RTL patch now leaves the outside CU's wait for the copy out of that latch enable, since a first CU of a picture waits for the copy anyway, which takes the adders off the path. The stage's repair rounds now also run while setup is under the 40 ps margin, not only while it is negative.
+The setup slack of ``e1b`` then swung between +25.6 and +50.3 ps from one repair round to the next at ``u_intake.pic_width[8]``. Its path ran from the CTU position through the judgement's adders (a chain of full-adder and majority gates) into the latch enable of the picture size, and through three hold buffers that repair had put on the mux output, which the short path from the register domain shares. The RTL patch now leaves the outside CU's wait for the copy out of that latch enable, since a first CU of a picture waits for the copy anyway, which takes the adders off the path. The stage's repair rounds now also run while setup is under the 40 ps margin, not only while it is negative.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +55,16 @@ The setup slack then swung between +25.6 and +50.3 ps from one repair round to t
      - +25.6 ps
      - +9.6 ps
      - 0
+
+e1c and e1d: the equivalence check finds two false joins
+--------------------------------------------------------
+
+The layout of ``e1b``, with the latch enable fixed (commit dd1c6c8), reached +55.5 ps of setup and +9.5 ps of hold in the stage, and the sign-off of signoff/amv_eco1.toml passed ``frozen`` (7 of 7 items, 269 cells excepted), ``lvs``, ``drc``, ``slack`` (36 of 36) and ``electrical``. Its ``equiv`` check failed:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 829 s
+            fail registers: 23 of 10295 registers' next states differ from the synthesised netlist:
+            u_axi_regs.error_clear[2], u_intake.bipred_zero, u_intake.pic_height[0], ... and 18 more
+
+and the gate-level runs of the final netlist stopped on the bench's watchdog, since the block never took a CU. Two nets had been joined by equal values that are not equal functions. The open enable of the picture-size clock gate was joined to a routed OR4 that read all ones on the 8,192 patterns, and the data of the new ``ERROR`` clear flop, a decode of the write address that no pattern hit, to a routed net that read all zeros. In run ``e1d`` (commit f9d4b7b) a constant is taken only from a new tie cell, which cleared 3 of the 23 registers. The other 20, the picture size, stayed: the new latch enable (``ready_base`` and ``first_pic``) was true on 2 of the 8,192 patterns, both under reset, so its OR with the reset matched a routed reset buffer. The patch script now joins a gate of the new netlist to a routed net only where every net of its cone took each value on at least one pattern in 32, and copies the rest gate by gate (commit a8143e1). That raised the copy from 385 to 563 gates and the removed cells from 260 to 383, and the equivalence check passed (run ``e2``).
