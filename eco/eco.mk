@@ -96,7 +96,14 @@ eco-checks: $(ECO_LAYOUT)
 
 # hand-off views and reports of the ECO revision, and its port comparison in the sign-off timer
 .PHONY: eco-handoff eco-signoff-timer-compare
+# The hand-off rules call make again, which does not pass on the files taken as
+# they stand, so the release's stage files are linked into the ECO's folder: the
+# ECO layout is then newer than everything that the release flow would build it from.
 eco-handoff: eco-views
+	for file in $(FLOW_DIR)/*; do \
+	  name=$$(basename $$file); \
+	  if [ -f $$file ] && [ ! -e $(ECO_FLOW_DIR)/$$name ]; then ln -s ../../flow/$$name $(ECO_FLOW_DIR)/$$name; fi; \
+	done
 	$(MAKE) --no-print-directory handoff $(ECO_AS_FLOW) IR_DIR=build/signoff/amv_eco1/ir
 
 eco-signoff-timer-compare: $(ECO_LAYOUT)
