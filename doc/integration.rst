@@ -451,6 +451,17 @@ The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 
 
 On the sustained workload of the testbench (3,860 ns of the routed netlist at 850 MHz) the block draws 73.8 mW at the typical corner in releases 1.1 and 1.2 (runs r9 and r10, 73.82 mW in both), against 77.5 mW in release 1.0. In run r9 it drew 56.0 mW in the SRAMs at the budgets above, 5.3 mW in the flops (8.6 mW before the clock gates that synthesis adds), 4.1 mW in the clock trees with the gates and their copies, and 2.0 mW of leakage, almost all of it in the SRAM models. The static drop at that power is 1.26% on VDD and 1.38% on VSS (1.28% and 1.41% in release 1.0), against the block's limit of 2% on each rail. Both figures are estimates, since the SRAM power is. The SoC's own drop adds to the block's, so the SoC grid has the remaining share of the chip's budget.
 
+ECO revision
+------------
+
+Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revisions). It keeps the outline, the macro placement, the pins and their order, and every port and budget of release 1.2, so both placements take its views without change to the SoC floorplan or routing. What an integrator sees change:
+
+- A CU descriptor outside the picture set in ``PIC_SIZE`` is taken and discarded, where release 1.2 required every CU to lie inside the picture. It sends no beats and writes no store. The entropy decoder may send such descriptors, and software learns of them from ``ERROR.outside``.
+- ``ERROR`` has bit 2, ``outside``, RW1C like the other bits. Software that clears ``ERROR`` by writing back what it read clears the new bit with the others; software that writes 0x3 leaves it set.
+- ``ID`` reads 0x414D5602, so software can tell the revisions apart.
+- A picture during which ``ERROR.outside`` was set must be treated as corrupt: later CUs of that picture can read, as neighbours, store entries that the outside CU left as they were (Peppermint-AMV specification, Descriptors outside the picture).
+- The views of the ECO revision (GDS, LEF, Liberty of each corner, netlist, SPEF and the two SDCs) come from ``make eco-handoff`` into build/eco/views. The SDCs carry the clock-arrival offsets measured on the ECO's routed database, whose name and SHA-256 stand on their first line, and the Liberty views the ECO's port timing. The views of release 1.2 must not be mixed with those of release 1.3.
+
 Status
 ------
 
