@@ -77,7 +77,7 @@ signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; \
-	$(MAKE) eco eco-views || status=1; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-src eco eco-views || status=1; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
