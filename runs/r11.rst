@@ -92,7 +92,7 @@ Hand-off
 
 ``make handoff`` of the ECO revision was run in the same build, by its rules with the ECO's folders (the link step of commit ce00198, by hand). Every view was written, the pin orders equal doc/pins, every port of the hand-off SDCs is within its allowance of the block's constraints, and the report set was written (runs/r11_eco_timing.txt, runs/r11_eco_transition.txt, runs/r11_eco_ir.txt with runs/r11_eco_ir_VDD.png and runs/r11_eco_ir_VSS.png, runs/r11_eco_clock_layers.txt). The read-back of the slow Liberty view misses at the same port as in release 1.2, by the same amount: ``fo_valid`` 6.105 ps pessimistic against an allowance of 6 ps, every other port within its allowance (runs/r11_eco_view_check.txt). The change does not touch that port's path.
 
-``make eco-signoff-timer-compare`` ran the sign-off's slack check on the ECO layout under the block's constraints and under the ECO's hand-off SDCs and compared every port: 19,572 port checks, 0 failed (runs/r11_eco_signoff_ports.txt). The ``core_clk`` inputs at the slow corner, which missed by 1.2 to 1.4 ps in release 1.2, agree within 0.5 ps here, since the router's timer and the sign-off's now take reference registers whose arrivals lie equally near the mean.
+``make eco-signoff-timer-compare`` ran the sign-off's slack check on the ECO layout under the block's constraints and under the ECO's hand-off SDCs and compared every port: 19,572 port checks, 0 failed (runs/r11_eco_signoff_ports.txt). The ``core_clk`` inputs at the slow corner, which missed by 1.2 to 1.4 ps in release 1.2, agree within 0.5 ps here; which reference registers the two timers took on this layout was not read out.
 
 Not run or still open
 ---------------------
