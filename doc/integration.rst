@@ -465,7 +465,7 @@ Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revision
 Status
 ------
 
-Release 1.3, the ECO revision, is run r11: ``make signoff`` from a clean checkout at commit ff044a7 rebuilt release 1.2 with the figures of r10 and built the ECO layout, and the ECO's sign-off, repeated in the same build at commit 125e8d3 after ``make signoff`` had left the patched testbench out, ended in SIGNOFF PASS at ``amv_eco1``. Every project check passed on the ECO layout. Against release 1.2 the setup margin at SS falls from +69.1 to +49.1 ps and hold at FF from +9.8 to +9.5 ps, power rises from 73.82 to 73.88 mW, and the clock figures, the drop and the port budgets are unchanged within 0.2 ps (runs/r11.rst). The hand-off views of the ECO revision come from the ECO's routed database; the slow Liberty view misses its read-back at ``fo_valid`` by the same 6.1 ps as release 1.2.
+Release 1.3, the ECO revision, is run r12: ``make signoff`` from a clean checkout at commit 5e4e4bd rebuilt release 1.2 with the figures of r10, built the ECO layout on it, and the ECO's sign-off ended in SIGNOFF PASS at ``amv_eco1``. Every project check passed on the ECO layout. Against release 1.2 the setup margin at SS falls from +69.1 to +49.1 ps and hold at FF from +9.8 to +9.5 ps, power rises from 73.82 to 73.88 mW, and the clock figures, the drop and the port budgets are unchanged within 0.2 ps (runs/r12.rst). The hand-off views of the ECO revision come from the ECO's routed database; the slow Liberty view misses its read-back at ``fo_valid`` by the same 6.1 ps as release 1.2.
 
 Release 1.2 is run r10, ``make signoff`` from a clean checkout at commit ed74e9c. The sign-off command ended in SIGNOFF OPEN at ``amv``: every check passed but release 1.1's own aim for cell area (10,760 um2 against 10,640), which the pending list names. The project's own checks passed (clock slew, skew and insertion at every tree pin, Vt and hold-buffer shares, clock layers with the clock gates counted as tree cells, floorplan and scan rules on the routed design, the SRAM input hold, the scan shift through all 16 chains, and the four-state reset check). Two hand-off comparisons missed their allowances, both on the safe side, and the pending list names them: the slow Liberty view at ``fo_valid`` (6.1 ps against 6 ps) and the ``core_clk`` inputs of the hand-off SDC at the slow corner against the sign-off timer (1.4 ps against 1 ps). Release 1.1 (run r9, commit 3598a0b) missed the clock-layer target, since the nets into its clock gates ran below M6, and release 1.2 replaces it. Release 1.0 (run r5, commit eea010b) ended in SIGNOFF PASS. The figures that rest on the SRAMs' typical-only timing views and on the SRAM power budgets are estimates, as noted above.
 

@@ -97,6 +97,6 @@ Hand-off
 Not run or still open
 ---------------------
 
-- The ECO part of ``make signoff`` did not run as a whole from the clean clone (above); the next release run repeats it from one commit.
+- The ECO part of ``make signoff`` did not run as a whole from the clean clone (above). Run ``r12`` repeated both configurations from one commit, with the same figures.
 - ``signoff run signoff/amv_eco1.toml --release`` on this build, with runs/signoff.csv as recorded (commit b2d8373), printed "SIGNOFF PASS amv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults", the record check holding all 19 figures (runs/r11_eco_release_signoff.txt).
 - The released testbench, unpatched, fails 2 of its 9 runs on the ECO revision, at its reads of ``ID``, and passes the other 7 with the released figures (make eco-released-bench, listed in signoff/pending).
