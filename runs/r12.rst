@@ -1,7 +1,7 @@
 r12: release 1.3
 ================
 
-Run ``r12`` ran ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit 5e4e4bd (108 minutes on 4 threads a tool). In one make run it rebuilt release 1.2 from the committed flow, judged it with signoff/amv.toml and ran the project's checks on it, then applied the ECO patches, built the ECO revision on that routed database with the ECO stage, judged it with signoff/amv_eco1.toml and ran the project's checks on the ECO layout. This is the single run from one commit that run ``r11`` lacked. runs/signoff.csv was unchanged by the recording, so both configurations gave exactly the figures of ``r11``.
+Run ``r12`` ran ``make signoff SIGNOFF_ARGS=--record`` from a clean clone at commit 5e4e4bd (108 minutes). In one make run it rebuilt release 1.2 from the committed flow, judged it with signoff/amv.toml and ran the project's checks on it, then applied the ECO patches, built the ECO revision on that routed database with the ECO stage, judged it with signoff/amv_eco1.toml and ran the project's checks on the ECO layout. This is the single run from one commit that run ``r11`` lacked. runs/signoff.csv was unchanged by the recording, so both configurations gave exactly the figures of ``r11``.
 
 Both sign-offs
 --------------
@@ -14,7 +14,7 @@ The open goal is the cell-area aim of release 1.1 (10,760 um2 against 10,640), l
 
    SIGNOFF PASS amv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-with ``frozen`` (7 of 7, the except list allowing 9 clock-tree and 383 placement changes), ``equiv``, ``rtl``, ``gatesim`` (the 12 runs of the patched testbench on both netlists) and all 18 goals among the passes. ``make signoff`` exits with an error because the ``amv`` configuration is open. Every project check passed on both layouts. The summary lines of both configurations and of the checks are in runs/r12_make_signoff.txt.
+with ``frozen`` (7 of 7, the except list allowing 9 clock-tree and 383 placement changes), ``equiv``, ``rtl``, ``gatesim`` (18 of 18 items, the patched testbench on the ECO netlists) and all 18 goals among the passes. ``make signoff`` exits with an error because the ``amv`` configuration is open. Every project check passed on both layouts. The summary lines of both configurations and of the checks are in runs/r12_make_signoff.txt.
 
 .. list-table:: project checks of ``make signoff``
    :header-rows: 1
@@ -74,13 +74,13 @@ The record check held all 19 recorded figures of runs/signoff.csv (runs/r12_eco_
 Hand-off
 --------
 
-``make -k eco-handoff`` wrote every view and report of the ECO revision. The pin orders equal doc/pins, every port of the hand-off SDCs is within 1 ps of the block's constraints, the clock-layer check passed on the hand-off database, and the timing, transition and drop reports are byte for byte those of ``r11`` (runs/r12_eco_timing.txt, runs/r12_eco_transition.txt, runs/r12_eco_ir.txt, runs/r12_eco_clock_layers.txt, runs/r12_eco_ir_VDD.png, runs/r12_eco_ir_VSS.png). The read-back of the slow Liberty view misses at ``fo_valid`` as before, 96.292 ps against 102.397 ps in the routed design, 6.105 ps against an allowance of 6 ps, with every other port within its allowance (runs/r12_eco_view_check.txt). This job does not take that miss up, and it stays in signoff/pending.
+``make -k eco-handoff`` wrote every view and report of the ECO revision. The pin orders equal doc/pins, every port of the hand-off SDCs is within 1 ps of the block's constraints, the clock-layer check passed on the hand-off database, and the timing, transition and drop reports are byte for byte those of ``r11`` (runs/r12_eco_timing.txt, runs/r12_eco_transition.txt, runs/r12_eco_ir.txt, runs/r12_eco_clock_layers.txt, runs/r12_eco_ir_VDD.png, runs/r12_eco_ir_VSS.png). The read-back of the slow Liberty view misses at ``fo_valid`` as before, 96.292 ps against 102.397 ps in the routed design, 6.105 ps against an allowance of 6 ps, with every other port within its allowance (runs/r12_eco_view_check.txt). That miss is not taken up in release 1.3 and stays in signoff/pending.
 
 ``make eco-signoff-timer-compare`` then ran the sign-off's slack check on the ECO layout under the block's constraints and under the ECO's hand-off SDCs: 19,572 port checks compared, 0 failed, with the same table as in ``r11`` (runs/r12_eco_signoff_ports.txt).
 
 The released testbench, unpatched, ran on the ECO revision's RTL with ``make eco-released-bench``: 12 of its 14 bench items passed, among them 7 of its 9 runs with the released figures (4,000 and 3,953 pairs per 1,000 cycles, 18 cycles), and ``test=axi`` and ``test=resets`` failed where they read ``ID`` ("register 0x018 reads 0x414d5602, expected 0x414d5601"), which the ECO revision changes as it must (runs/r12_eco_released_bench.txt).
 
-A first hand-off attempt in this build ran the hand-off and the timer comparison side by side. Both rebuild build/eco/views, so the comparison was stopped and both were run again one after the other. The figures above come from that second pair.
+A first ``make eco-handoff`` without ``-k`` stopped at that read-back, as the rules intend. A second attempt ran the hand-off and the timer comparison side by side. Both rebuild build/eco/views, so the comparison was stopped and both were run again one after the other. The figures above come from that second pair.
 
 Not run or still open
 ---------------------
