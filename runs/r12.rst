@@ -60,7 +60,7 @@ with ``frozen`` (7 of 7, the except list allowing 9 clock-tree and 383 placement
      - pass, 3,489 port samples
      - no unknown control output
 
-The sign-off's figures of the ECO revision: setup +49.1 ps and hold +9.5 ps, 73.88 mW on the workload at the typical corner (an estimate, since the SRAM power is the specification's budget), 4,000 and 3,953 pairs per 1,000 cycles and 18 cycles of list latency, 49,854 cells after synthesis. The edit counts are those of ``r11``: 781 cells added, 383 removed, none moved and 1,899 nets rerouted. The mutant check of the patched RTL left three of its 30 mutants alive, the same three as on the released RTL: the reset value of the intake's CTU column, bit 2 of the gradient unit's height shift, and bit 8 of the lane's clip compare. The testbench's notes give the reason for each (Mutants that no legal stimulus reaches). The first rests on the intake discarding every CU after a core reset until a first CU of a picture, which the ECO keeps, since an outside CU in that wait is discarded as well.
+The sign-off's figures of the ECO revision: setup +49.1 ps and hold +9.5 ps, 73.88 mW on the workload at the typical corner (an estimate, since the SRAM power is the specification's budget), 4,000 and 3,953 pairs per 1,000 cycles and 18 cycles of list latency, 49,854 cells after synthesis. The edit counts are those of ``r11``: 781 cells added, 383 removed, none moved and 1,899 nets rerouted. The mutant check of the patched RTL left three of its 30 mutants alive, the same three as on the released RTL: the reset value of the intake's CTU column, bit 2 of the gradient unit's height shift, and bit 8 of the lane's clip compare. The testbench's notes give the reason for each (Peppermint-AMV testbench, Mutants that no legal stimulus reaches). The first rests on the intake discarding every CU after a core reset until a first CU of a picture, which the ECO keeps, since an outside CU in that wait is discarded as well.
 
 Release bars
 ------------
