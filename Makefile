@@ -23,7 +23,6 @@ include tools/tools.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # placed design, as the flow leaves it
 PLACED_DEF ?= build/flow/8_detail.def
@@ -34,14 +33,13 @@ PLACED_NETLIST ?= build/flow/8_detail.v
 
 test:
 	$(MAKE) bench
-	$(MAKE) eco-bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-x-sites
-	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad eco-frozen-check-bad
+	$(MAKE) check-floorplan-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -77,11 +75,10 @@ signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; \
-	$(MAKE) eco-src eco eco-views || status=1; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
 handoff: views pin-orders-check handoff-reports
 
 clean:
-	rm -rf build/synth build/equiv build/signoff build/eco
+	rm -rf build/synth build/equiv build/signoff

@@ -90,7 +90,10 @@
       "+test=directed",
       "+test=axi",
       "+test=resets",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=outside",
+      "+test=outside_control",
+      "+test=outside_random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -86,11 +86,11 @@ module amv
   logic [9:0]  cfg_pic_height;
   logic        cfg_in_reset;
   logic        latency_clear;
-  logic [1:0]  error_clear;
+  logic [2:0]  error_clear;
   logic        status_busy;
   logic        status_core_reset;
   logic        status_wait_first;
-  logic [1:0]  error_flags;
+  logic [2:0]  error_flags;
   logic [31:0] cu_count;
   logic [7:0]  list_latency;
 
@@ -132,6 +132,7 @@ module amv
   // core status
   logic       ev_cu_accepted;
   logic       ev_discard;
+  logic       ev_outside;
   logic       ev_latency_valid;
   logic [7:0] ev_latency;
   logic       ev_merge_index_error;
@@ -147,6 +148,7 @@ module amv
     .latency_valid     (ev_latency_valid),
     .latency           (ev_latency),
     .discard_event     (ev_discard),
+    .outside_event     (ev_outside),
     .merge_index_error (ev_merge_index_error),
     .busy              (front_busy | ~builders_idle | field_busy),
     .wait_first        (wait_first),
@@ -175,6 +177,7 @@ module amv
   logic         ctu_parity;
   logic         last_row;
   logic [4:0]   ctu_columns;
+  logic         carried_end;
   logic         wb_edges_done;
   logic         wb_copy_done;
   logic         list_done;
@@ -208,8 +211,10 @@ module amv
     .ctu_parity       (ctu_parity),
     .last_row         (last_row),
     .ctu_columns      (ctu_columns),
+    .carried_end      (carried_end),
     .ev_cu_accepted   (ev_cu_accepted),
     .ev_discard       (ev_discard),
+    .ev_outside       (ev_outside),
     .ev_latency_valid (ev_latency_valid),
     .ev_latency       (ev_latency),
     .front_busy       (front_busy),
@@ -402,6 +407,10 @@ module amv
     .cu_last_ctu    (wb_cu_last_ctu),
     .cu_last_row    (wb_cu_last_row),
     .cu_ctu_columns (wb_cu_ctu_columns),
+    .carried_end    (carried_end),
+    .end_ctu_col    (ctu_col),
+    .end_last_row   (last_row),
+    .end_columns    (ctu_columns),
     .edge_valid     (edge_valid),
     .edge_mv        (edge_mv),
     .edge_right     (edge_right),

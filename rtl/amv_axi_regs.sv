@@ -27,7 +27,7 @@ module amv_axi_regs (
   input  logic        status_busy,
   input  logic        status_core_reset,
   input  logic        status_wait_first,
-  input  logic [1:0]  error_flags,
+  input  logic [2:0]  error_flags,
   input  logic [31:0] cu_count,
   input  logic [7:0]  list_latency,
 
@@ -38,7 +38,7 @@ module amv_axi_regs (
   output logic [9:0]  cfg_pic_height,
   output logic        cfg_in_reset,
   output logic        latency_clear,
-  output logic [1:0]  error_clear
+  output logic [2:0]  error_clear
 );
 
   localparam logic [9:0] WORD_CTRL = 10'd0;
@@ -49,7 +49,7 @@ module amv_axi_regs (
   localparam logic [9:0] WORD_LIST_LATENCY = 10'd5;
   localparam logic [9:0] WORD_ID = 10'd6;
 
-  localparam logic [31:0] ID_VALUE = 32'h414D_5601;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5602;
 
   logic        aw_full;
   logic        aw_full_next;
@@ -138,10 +138,10 @@ module amv_axi_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       latency_clear <= 1'b0;
-      error_clear <= 2'b00;
+      error_clear <= 3'b000;
     end else begin
       latency_clear <= write_fire && aw_word == WORD_LIST_LATENCY;
-      error_clear <= (write_fire && aw_word == WORD_ERROR && w_strb[0]) ? w_data_low[1:0] : 2'b00;
+      error_clear <= (write_fire && aw_word == WORD_ERROR && w_strb[0]) ? w_data_low[2:0] : 3'b000;
     end
   end
 
@@ -166,7 +166,7 @@ module amv_axi_regs (
       WORD_CTRL: read_value = {30'd0, cfg_bipred_zero, cfg_enable};
       WORD_PIC_SIZE: read_value = {6'd0, cfg_pic_height, 6'd0, cfg_pic_width};
       WORD_STATUS: read_value = {29'd0, status_wait_first, status_core_reset, status_busy};
-      WORD_ERROR: read_value = {30'd0, error_flags};
+      WORD_ERROR: read_value = {29'd0, error_flags};
       WORD_CU_COUNT: read_value = cu_count;
       WORD_LIST_LATENCY: read_value = {24'd0, list_latency};
       WORD_ID: read_value = ID_VALUE;

@@ -7,26 +7,27 @@ module amv_core_status (
   input  logic        latency_valid,
   input  logic [7:0]  latency,
   input  logic        discard_event,
+  input  logic        outside_event,
   input  logic        merge_index_error,
   input  logic        busy,
   input  logic        wait_first,
 
   // requests from the cfg domain
   input  logic        latency_clear,
-  input  logic [1:0]  error_clear,
+  input  logic [2:0]  error_clear,
 
   output logic        status_busy,
   output logic        status_core_reset,
   output logic        status_wait_first,
-  output logic [1:0]  error_flags,
+  output logic [2:0]  error_flags,
   output logic [31:0] cu_count,
   output logic [7:0]  list_latency
 );
 
   logic       latency_clear_seen;
-  logic [1:0] error_clear_seen;
+  logic [2:0] error_clear_seen;
   logic       latency_clear_now;
-  logic [1:0] error_clear_now;
+  logic [2:0] error_clear_now;
 
   // A request stays high for one cfg_clk cycle, which is two core cycles, and acts in the first.
   // The followers are not reset, so a core reset never makes up or repeats a request.
@@ -59,9 +60,9 @@ module amv_core_status (
   // error flags, a new event wins over the clear
   always_ff @(posedge clk) begin
     if (rst)
-      error_flags <= 2'b00;
+      error_flags <= 3'b000;
     else
-      error_flags <= (error_flags & ~error_clear_now) | {merge_index_error, discard_event};
+      error_flags <= (error_flags & ~error_clear_now) | {outside_event, merge_index_error, discard_event};
   end
 
   // status levels

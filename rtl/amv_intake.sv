@@ -34,9 +34,11 @@ module amv_intake
   output logic         ctu_parity,
   output logic         last_row,
   output logic [4:0]   ctu_columns,
+  output logic         carried_end,
 
   output logic         ev_cu_accepted,
   output logic         ev_discard,
+  output logic         ev_outside,
   output logic         ev_latency_valid,
   output logic [7:0]   ev_latency,
   output logic         front_busy,
@@ -64,6 +66,15 @@ module amv_intake
   logic         latency_affine;
   logic         accepted;
   logic         discarded;
+  logic         outside;
+  logic         outside_taken;
+  logic [1:0]   settle_wait;
+  logic         last_ctu_taken;
+  logic         start_carried;
+  logic [9:0]   judged_width;
+  logic [9:0]   judged_height;
+  logic [10:0]  right_end;
+  logic [10:0]  bottom_end;
 
   // verilator lint_off UNUSEDSIGNAL
   header_t offered;
@@ -72,7 +83,10 @@ module amv_intake
   logic    new_row;
   logic    discard;
   logic    take;
+  logic    ready_base;
   logic    ready_next;
+  logic    outside_next;
+  logic    row_inside;
 
   assign offered = header_t'(in_data[47:0]);
   assign new_ctu = offered.first_ctu | offered.first_pic;
@@ -80,13 +94,15 @@ module amv_intake
   assign discard = waiting_first & !offered.first_pic;
 
   // acceptance interlock
-  assign ready_next = in_valid
+  assign ready_base = in_valid
                     & !ready
                     & !hold
                     & builders_idle
                     & wb_edges_done
+                    & (settle_wait == 2'd0)
                     & (!new_row | wb_copy_done)
                     & (!offered.first_pic | (cfg_enable & !cfg_in_reset));
+  assign ready_next = ready_base & (!(outside_next & offered.last_ctu) | wb_copy_done);
 
   // the source holds valid until the transfer, so a cycle with ready high ends in one
   assign take = ready & in_valid;
@@ -124,7 +140,7 @@ module amv_intake
     if (rst) begin
       hold <= 1'b0;
     end else if (take) begin
-      hold <= !discard;
+      hold <= !discard & !outside;
     end else if (handoff) begin
       hold <= 1'b0;
     end
@@ -136,8 +152,8 @@ module amv_intake
     end
   end
 
-  assign cu_start = take & !discard;
-  assign cu_data = in_data;
+  assign cu_start = take & !discard & !outside;
+  assign cu_data = {in_data[191:33], in_data[32] | start_carried, in_data[31:0]};
 
   // ctu of the offered cu
   always_comb begin
@@ -162,26 +178,62 @@ module amv_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting_first <= 1'b1;
-      pic_width <= '0;
-      pic_height <= '0;
       bipred_zero <= 1'b0;
       ctu_col <= '0;
       ctu_row <= '0;
       ctu_parity <= 1'b0;
-    end else if (cu_start) begin
+    end else if (take & !discard) begin
       ctu_col <= cu_ctu_col;
       ctu_row <= cu_ctu_row;
       ctu_parity <= cu_ctu_parity;
       if (offered.first_pic) begin
         waiting_first <= 1'b0;
-        pic_width <= cfg_pic_width;
-        pic_height <= cfg_pic_height;
         bipred_zero <= cfg_bipred_zero;
       end
     end
   end
 
-  // derived limits settle within three cycles of a take, and the next take comes nine or more edges later
+  // The picture size is latched one edge ahead of the take, with the sample that
+  // the judgement used, so a write to PIC_SIZE at the take cannot split the two.
+  // A first cu of a picture already waits for the copy, so the latch leaves out
+  // the wait of an outside cu, and with it the judgement's adders.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pic_width <= '0;
+      pic_height <= '0;
+    end else if (ready_base & offered.first_pic) begin
+      pic_width <= cfg_pic_width;
+      pic_height <= cfg_pic_height;
+    end
+  end
+
+  // judgement of the offered cu, in 8-sample units
+  function automatic logic [4:0] units_of(input logic [2:0] log2_size);
+    case (log2_size)
+      3'd4:    units_of = 5'd2;
+      3'd5:    units_of = 5'd4;
+      3'd6:    units_of = 5'd8;
+      3'd7:    units_of = 5'd16;
+      default: units_of = 5'd1;
+    endcase
+  endfunction
+
+  assign judged_width = offered.first_pic ? cfg_pic_width : pic_width;
+  assign judged_height = offered.first_pic ? cfg_pic_height : pic_height;
+  assign right_end = {1'b0, cu_ctu_col, 4'd0} + {7'd0, offered.cu_x[4:1]} + {6'd0, units_of(offered.log2_w)};
+  assign bottom_end = {1'b0, cu_ctu_row, 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
+
+  // a row at or beyond the picture height also fails the bottom test
+  assign outside_next = !discard & ((right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
+
+  // The judgement is registered with ready, since cu_start fans out too widely
+  // to take the comparison in its own cycle.
+  always_ff @(posedge clk) begin
+    outside <= outside_next;
+  end
+
+  // Derived limits settle within three cycles of a take. After a kept cu the next
+  // take comes nine or more edges later, after an outside cu the settle wait holds it off.
   function automatic logic [4:0] clamp(input logic [9:0] count);
     clamp = (count > 10'd17) ? 5'd17 : count[4:0];
   endfunction
@@ -219,7 +271,7 @@ module amv_intake
       latency_affine <= 1'b0;
     end else if (take) begin
       latency <= '0;
-      latency_affine <= (offered.kind == KIND_MERGE || offered.kind == KIND_AMVP) & !discard;
+      latency_affine <= (offered.kind == KIND_MERGE || offered.kind == KIND_AMVP) & !discard & !outside;
     end else begin
       if (latency != 8'hff) begin
         latency <= latency + 8'd1;
@@ -233,19 +285,58 @@ module amv_intake
   assign ev_latency_valid = list_done & latency_affine;
   assign ev_latency = latency;
 
+  // settle wait and carried ctu end after an outside take
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_wait <= '0;
+    end else begin
+      settle_wait <= {settle_wait[0], outside_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      last_ctu_taken <= offered.last_ctu;
+    end
+  end
+
+  assign row_inside = {ctu_row, 4'd0} < pic_height;
+  assign carried_end = settle_wait[1] & last_ctu_taken & row_inside;
+
+  always_ff @(posedge clk) begin
+    if (!rst && carried_end) begin
+      assert (!ready && !hold);
+    end
+  end
+
+  // The next kept cu starts a ctu when an outside cu started it. The flag stays
+  // until the handoff, because the fetch and the builders read first_ctu up to then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_carried <= 1'b0;
+    end else if (take & outside & new_ctu) begin
+      start_carried <= 1'b1;
+    end else if (handoff) begin
+      start_carried <= 1'b0;
+    end
+  end
+
   // status events
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted <= 1'b0;
       discarded <= 1'b0;
+      outside_taken <= 1'b0;
     end else begin
       accepted <= take;
       discarded <= take & discard;
+      outside_taken <= take & outside;
     end
   end
 
   assign ev_cu_accepted = accepted;
   assign ev_discard = discarded;
+  assign ev_outside = outside_taken;
   assign front_busy = hold;
   assign wait_first = waiting_first;
 

@@ -2,7 +2,7 @@ module amv_row_copy (
   input  logic               clk,
   input  logic               rst,
 
-  // end of a ctu, at the first quad of its last cu
+  // end of a ctu, at the first quad of its last cu or from the intake
   input  logic               ctu_end,
   input  logic [5:0]         ctu_col,
   input  logic [4:0]         ctu_columns,

@@ -23,6 +23,12 @@ module amv_writeback
   input  logic               cu_last_row,
   input  logic [4:0]         cu_ctu_columns,
 
+  // end of a ctu whose last cu lay outside the picture
+  input  logic               carried_end,
+  input  logic [5:0]         end_ctu_col,
+  input  logic               end_last_row,
+  input  logic [4:0]         end_columns,
+
   // edge quads
   input  logic               edge_valid,
   input  mv16_t [3:0][1:0]   edge_mv,
@@ -269,14 +275,17 @@ module amv_writeback
   logic        capture_busy;
   logic [90:0] held_corner;
   logic [90:0] held_first;
+  logic        field_end;
+
+  assign field_end = cu_start & cu_last_ctu;
 
   amv_row_copy u_row_copy (
     .clk               (clk),
     .rst               (rst),
-    .ctu_end           (cu_start & cu_last_ctu),
-    .ctu_col           (cu_ctu_col),
-    .ctu_columns       (cu_ctu_columns),
-    .last_row          (cu_last_row),
+    .ctu_end           (field_end | carried_end),
+    .ctu_col           (carried_end ? end_ctu_col : cu_ctu_col),
+    .ctu_columns       (carried_end ? end_columns : cu_ctu_columns),
+    .last_row          (carried_end ? end_last_row : cu_last_row),
     .edges_idle        (~edges_pending & pool_empty),
     .fetch_field_read  ({fs_rd_en[3], fs_rd_en[0]}),
     .fetch_line_read   (ls_rd_en),
@@ -340,5 +349,7 @@ module amv_writeback
   assert property (@(posedge clk) disable iff (rst) edge_valid |-> !slot_valid[free_slot]);
   // one cu at a time: the intake waits for the edge writes before the next cu
   assert property (@(posedge clk) disable iff (rst) cu_start |-> pool_empty);
+  // the intake carries a ctu end only while no cu is in the field generator
+  assert property (@(posedge clk) disable iff (rst) carried_end |-> !field_end && pool_empty);
 
 endmodule

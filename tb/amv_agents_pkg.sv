@@ -34,6 +34,10 @@ package amv_agents_pkg;
     logic [1:0]  r_resp [$];
     logic [31:0] r_data [$];
 
+    // core cycles in which axi_bvalid and axi_rvalid are first seen high, kept across register resets
+    longint bvalid_rises [$];
+    longint rvalid_rises [$];
+
     function new(virtual amv_tb_if bus, int unsigned seed);
       vif = bus;
       random = new(seed);

@@ -320,6 +320,261 @@ package amv_directed_pkg;
       end
       return picture;
     endfunction
+
+    // Pictures with cus outside PIC_SIZE. The cus tile the coded size, and every cu is marked inside
+    // or outside from its place, so that the model's judgement is checked as well.
+    function void mark_outside(amv_picture picture);
+      foreach (picture.cus[i]) begin
+        amv_cu cu = picture.cus[i];
+        bit right = 16 * cu.ctu_col + cu.x / 8 + (1 << cu.log2_w) / 8 > picture.width;
+        bit below = 16 * cu.ctu_row + cu.y / 8 + (1 << cu.log2_h) / 8 > picture.height;
+        cu.expect_outside = (right || below) ? 1 : 0;
+      end
+    endfunction
+
+    function amv_cu affine_merge(amv_picture picture, int col, int row, int x, int y, int log2_size, int index);
+      amv_cu cu = add(picture, col, row, x, y, log2_size, log2_size, KIND_MERGE);
+      cu.merge_idx = index;
+      return cu;
+    endfunction
+
+    // A picture of 352x160 samples coded as 3x3 ctus. Variant 0 reads the stale entries with merge
+    // cus, variant 1 with AMVP cus.
+    //   ctu (2,0): a cu across the right edge ends the ctu, so row 31 of the field store, last written
+    //     by ctu (1,0), is copied into line columns 32 to 43 and read at y = -1 from ctu (2,1)
+    //   ctu (0,1): the first cu lies partly below and carries first_ctu; the cu right of it finds
+    //     its left neighbours unavailable; the cu at the right edge lies partly below, so ctu (1,1)
+    //     reads rows 0 to 7 of the column set as ctu (1,0) left them
+    //   ctu (2,1): a cu across both edges; ctu row 2 lies beyond the picture
+    // In variant 0 the only affine cu that ctu (0,1) keeps takes index 0 of the CP store that ctu
+    // (1,0) wrote, so the stale column-set entry of ctu (1,0) leads to that new entry.
+    function amv_picture outside_edges(int index, int variant);
+      amv_picture picture = start(index, 44, 20, variant == 1);
+      amv_cu left_affine;
+      amv_cu above_affine;
+      amv_cu cu;
+
+      picture.coded_width = 48;
+      picture.coded_height = 48;
+
+      // row 0
+      quad(picture, 0, 0, KIND_TRANS, KIND_AMVP, KIND_MERGE, KIND_AMVP);
+      void'(add(picture, 1, 0, 0, 0, 6, 6, KIND_TRANS));
+      left_affine = add(picture, 1, 0, 64, 0, 6, 6, KIND_AMVP);
+      left_affine.six_param = 1;
+      above_affine = add(picture, 1, 0, 0, 64, 6, 6, KIND_AMVP);
+      above_affine.six_param = 0;
+      void'(add(picture, 1, 0, 64, 64, 6, 6, KIND_TRANS));
+      void'(affine_merge(picture, 2, 0, 0, 0, 6, 0));
+      void'(add(picture, 2, 0, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 2, 0, 0, 64, 7, 6, KIND_MERGE));
+
+      // row 1
+      void'(add(picture, 0, 1, 0, 0, 5, 6, KIND_AMVP));
+      if (variant == 0)
+        cu = affine_merge(picture, 0, 1, 32, 0, 5, 0);
+      else
+        cu = add(picture, 0, 1, 32, 0, 5, 5, KIND_TRANS);
+      cu.probe(POSITION_A1, FROM_NONE, 1'b0);
+      void'(add(picture, 0, 1, 32, 32, 5, 5, KIND_TRANS));
+      void'(add(picture, 0, 1, 64, 0, 6, 6, KIND_MERGE));
+      void'(add(picture, 0, 1, 0, 64, 6, 6, KIND_TRANS));
+      void'(add(picture, 0, 1, 64, 64, 6, 6, KIND_AMVP));
+
+      cu = add(picture, 1, 1, 0, 0, 5, 5, variant == 0 ? KIND_MERGE : KIND_AMVP);
+      cu.merge_idx = 0;
+      cu.probe(POSITION_A1, FROM_COLUMN_SET, 1'b1);
+      cu.probe(POSITION_B2, FROM_HELD, 1'b0);
+      if (variant == 1) begin
+        same_lists(cu, left_affine);
+        cu.six_param = 1;
+      end
+      void'(add(picture, 1, 1, 32, 0, 5, 5, KIND_TRANS));
+      void'(add(picture, 1, 1, 0, 32, 5, 5, KIND_INTRA));
+      void'(add(picture, 1, 1, 32, 32, 5, 5, KIND_TRANS));
+      void'(add(picture, 1, 1, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 1, 1, 0, 64, 6, 6, KIND_MERGE));
+      void'(add(picture, 1, 1, 64, 64, 6, 6, KIND_TRANS));
+
+      cu = add(picture, 2, 1, 0, 0, 5, 5, variant == 0 ? KIND_MERGE : KIND_AMVP);
+      cu.merge_idx = 1;
+      cu.probe(POSITION_B1, FROM_LINE, 1'b1);
+      cu.probe(POSITION_B2, FROM_HELD, 1'b0);
+      cu.probe(POSITION_A1, FROM_COLUMN_SET, 1'b1);
+      if (variant == 1) begin
+        same_lists(cu, above_affine);
+        cu.six_param = 0;
+      end
+      cu = add(picture, 2, 1, 32, 0, 5, 5, variant == 0 ? KIND_AMVP : KIND_MERGE);
+      cu.merge_idx = 0;
+      cu.probe(POSITION_B1, FROM_LINE, 1'b1);
+      if (variant == 0)
+        same_lists(cu, above_affine);
+      void'(add(picture, 2, 1, 0, 32, 5, 5, KIND_MERGE));
+      void'(add(picture, 2, 1, 32, 32, 5, 5, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 2, 1, 0, 64, 6, 6, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 64, 6, 6, KIND_MERGE));
+
+      // row 2, beyond the picture; a merge index above 4 sets no error in a cu that is not kept
+      void'(add(picture, 0, 2, 0, 0, 7, 7, KIND_TRANS));
+      quad(picture, 1, 2, KIND_MERGE, KIND_AMVP, KIND_TRANS, KIND_INTRA);
+      void'(affine_merge(picture, 2, 2, 0, 0, 7, 7));
+
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // One ctu of a picture 64x32 samples whose first cu lies partly below it. The one cu kept is an
+    // affine merge cu with no neighbour, so its list is zero candidates, bi-predicted when the
+    // bipred_zero sampled at the outside first cu is 1.
+    function amv_picture outside_first(int index);
+      amv_picture picture = start(index, 8, 4, 1'b1);
+      amv_cu cu;
+
+      picture.coded_width = 16;
+      picture.coded_height = 16;
+      void'(add(picture, 0, 0, 0, 0, 5, 6, KIND_TRANS));
+      cu = affine_merge(picture, 0, 0, 32, 0, 5, 3);
+      cu.col_valid[0] = 0;
+      cu.col_valid[1] = 0;
+      cu.probe(POSITION_A1, FROM_NONE, 1'b0);
+      void'(add(picture, 0, 0, 32, 32, 5, 5, KIND_MERGE));
+      void'(add(picture, 0, 0, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 0, 0, 0, 64, 6, 6, KIND_MERGE));
+      void'(add(picture, 0, 0, 64, 64, 6, 6, KIND_TRANS));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 352x256 samples, coded as 3x2 ctus. Ctu (2,0) is one outside cu, whose carried ctu
+    // end copies 12 columns, after a last cu of ctu (1,0) that had 16. The first cu of ctu (2,1) takes
+    // the affine cu above it from line column 40, as ctu (1,0) left it, so its model reads column 47,
+    // which lies right of the picture and must still hold what an earlier picture wrote there.
+    function amv_picture outside_columns(int index);
+      amv_picture picture = start(index, 44, 32, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 48;
+      picture.coded_height = 32;
+      quad(picture, 0, 0, KIND_TRANS, KIND_AMVP, KIND_MERGE, KIND_TRANS);
+      quad(picture, 1, 0, KIND_TRANS, KIND_TRANS, KIND_AMVP, KIND_AMVP);
+      void'(affine_merge(picture, 2, 0, 0, 0, 7, 0));
+      quad(picture, 0, 1, KIND_TRANS, KIND_MERGE, KIND_AMVP, KIND_TRANS);
+      quad(picture, 1, 1, KIND_TRANS, KIND_INTRA, KIND_TRANS, KIND_INTRA);
+      cu = add(picture, 2, 1, 0, 0, 6, 5, KIND_MERGE);
+      cu.merge_idx = 0;
+      cu.probe(POSITION_B0, FROM_LINE, 1'b1);
+      void'(add(picture, 2, 1, 0, 32, 6, 5, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 2, 1, 0, 64, 6, 6, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 64, 6, 6, KIND_MERGE));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 384x256 samples with a third ctu row coded beyond it. Every cu of that row is a whole
+    // ctu with first_ctu and last_ctu, whose ctu end copies nothing, so line columns 32 to 47 keep what
+    // ctu (2,0) left there and not what row 1 leaves in row 31 of the field store.
+    function amv_picture outside_rows(int index);
+      amv_picture picture = start(index, 48, 32, 1'b0);
+
+      picture.coded_width = 48;
+      picture.coded_height = 48;
+      quad(picture, 0, 0, KIND_TRANS, KIND_MERGE, KIND_AMVP, KIND_TRANS);
+      quad(picture, 1, 0, KIND_AMVP, KIND_TRANS, KIND_MERGE, KIND_AMVP);
+      quad(picture, 2, 0, KIND_TRANS, KIND_AMVP, KIND_TRANS, KIND_MERGE);
+      quad(picture, 0, 1, KIND_MERGE, KIND_TRANS, KIND_TRANS, KIND_AMVP);
+      quad(picture, 1, 1, KIND_TRANS, KIND_AMVP, KIND_MERGE, KIND_TRANS);
+      quad(picture, 2, 1, KIND_AMVP, KIND_TRANS, KIND_TRANS, KIND_AMVP);
+      for (int col = 0; col < 3; col++)
+        void'(add(picture, col, 2, 0, 0, 7, 7, col == 1 ? KIND_MERGE : KIND_TRANS));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 288x256 samples, to follow outside_rows. Ctu (2,0) is one outside cu, whose
+    // carried ctu end copies the affine cu of ctu (1,0) into line columns 32 to 35. The first cu of
+    // ctu (2,1) takes that cu above it, so its model reads line column 39, right of this picture.
+    function amv_picture outside_narrow(int index);
+      amv_picture picture = start(index, 36, 32, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 48;
+      picture.coded_height = 32;
+      quad(picture, 0, 0, KIND_TRANS, KIND_TRANS, KIND_MERGE, KIND_TRANS);
+      quad(picture, 1, 0, KIND_TRANS, KIND_TRANS, KIND_AMVP, KIND_TRANS);
+      void'(add(picture, 2, 0, 0, 0, 7, 7, KIND_AMVP));
+      quad(picture, 0, 1, KIND_TRANS, KIND_MERGE, KIND_TRANS, KIND_TRANS);
+      quad(picture, 1, 1, KIND_TRANS, KIND_INTRA, KIND_TRANS, KIND_INTRA);
+      cu = affine_merge(picture, 2, 1, 0, 0, 5, 0);
+      cu.probe(POSITION_B1, FROM_LINE, 1'b1);
+      void'(add(picture, 2, 1, 32, 0, 5, 5, KIND_TRANS));
+      void'(add(picture, 2, 1, 0, 32, 5, 5, KIND_MERGE));
+      void'(add(picture, 2, 1, 32, 32, 5, 5, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 0, 6, 6, KIND_AMVP));
+      void'(add(picture, 2, 1, 0, 64, 6, 6, KIND_TRANS));
+      void'(add(picture, 2, 1, 64, 64, 6, 6, KIND_MERGE));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // four kept affine cus, then a ctu of sixteen cus that wraps into a ctu row beyond the picture
+    function amv_picture outside_busy(int index);
+      amv_picture picture = start(index, 16, 16, 1'b0);
+      int kinds [3] = '{KIND_TRANS, KIND_MERGE, KIND_AMVP};
+
+      picture.coded_width = 32;
+      picture.coded_height = 16;
+      quad(picture, 0, 0, KIND_AMVP, KIND_MERGE, KIND_AMVP, KIND_MERGE);
+      for (int i = 0; i < 16; i++)
+        void'(add(picture, 1, 0, 64 * (i / 4 % 2) + 32 * (i % 2), 64 * (i / 8) + 32 * (i / 2 % 2), 5, 5, kinds[i % 3]));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // one 128x128 cu filling a picture of one ctu, inside only when it is judged at ctu column 0
+    function amv_picture whole_ctu(int index);
+      amv_picture picture = start(index, 16, 16, 1'b0);
+      void'(add(picture, 0, 0, 0, 0, 7, 7, KIND_AMVP));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // four ctus of affine cus, merge indices above 4 among them, for a PIC_SIZE with a zero field
+    function amv_picture outside_empty(int index, int width, int height);
+      amv_picture picture = start(index, width, height, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 64;
+      picture.coded_height = 16;
+      for (int col = 0; col < 4; col++) begin
+        quad(picture, col, 0, KIND_MERGE, KIND_AMVP, KIND_MERGE, KIND_AMVP);
+        cu = find(picture, col, 0, 0, 0);
+        cu.merge_idx = 7;
+      end
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 224x256 samples, coded as 2x2 ctus. Ctu (1,0) ends with a cu across the right edge,
+    // whose carried ctu end copies row 31 into the line store, and ctu (1,1) reads it.
+    function amv_picture outside_reset(int index);
+      amv_picture picture = start(index, 28, 32, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 32;
+      picture.coded_height = 32;
+      quad(picture, 0, 0, KIND_AMVP, KIND_MERGE, KIND_TRANS, KIND_TRANS);
+      quad(picture, 1, 0, KIND_MERGE, KIND_AMVP, KIND_AMVP, KIND_TRANS);
+      quad(picture, 0, 1, KIND_AMVP, KIND_MERGE, KIND_TRANS, KIND_MERGE);
+      quad(picture, 1, 1, KIND_MERGE, KIND_AMVP, KIND_MERGE, KIND_TRANS);
+      cu = find(picture, 1, 1, 0, 0);
+      cu.merge_idx = 0;
+      cu.probe(POSITION_B1, FROM_LINE, 1'b0);
+      mark_outside(picture);
+      return picture;
+    endfunction
   endclass
 
 endpackage

@@ -20,6 +20,8 @@ package amv_scoreboard_pkg;
 
     int taken;
     int discarded;
+    int outside;
+    int outside_numbers [$];
     int beats;
     int total_beats;
     int affine_since_clear;
@@ -34,11 +36,13 @@ package amv_scoreboard_pkg;
     longint first_beat_of [$];
     longint taken_of [$];
     longint take_cycles [$];
+    longint last_beat_cycles [int];
 
     function new();
       model = new();
       taken = 0;
       discarded = 0;
+      outside = 0;
       total_beats = 0;
       affine_since_clear = 0;
       clipped = 0;
@@ -59,12 +63,12 @@ package amv_scoreboard_pkg;
       model.core_reset();
     endfunction
 
-    function void clear_errors(logic [1:0] mask);
+    function void clear_errors(logic [2:0] mask);
       model.clear_errors(mask);
     endfunction
 
-    function logic [1:0] expected_error();
-      return {model.error_merge_index, model.error_discarded};
+    function logic [2:0] expected_error();
+      return {model.error_outside, model.error_merge_index, model.error_discarded};
     endfunction
 
     function logic [31:0] expected_count();
@@ -90,6 +94,9 @@ package amv_scoreboard_pkg;
       for (int i = faults_before; i < model.fault_count(); i++)
         fail($sformatf("stimulus: cu %0d (%s): %s", taken, cu.describe(), fault_name(model.faults[i].code)));
 
+      if (cu.expect_outside >= 0 && model.outside != cu.expect_outside[0])
+        fail($sformatf("stimulus: cu %0d (%s) is judged %0d, expected %0d (1 outside the picture)", taken,
+                       cu.describe(), model.outside, cu.expect_outside));
       check_probes(cu);
       take_cycles.push_back(cycle);
       if (taken == show_cu) begin
@@ -97,6 +104,10 @@ package amv_scoreboard_pkg;
         model.show();
       end
       taken++;
+      if (model.outside) begin
+        outside++;
+        outside_numbers.push_back(taken - 1);
+      end
       if (dropped) begin
         discarded++;
         return;
@@ -137,15 +148,23 @@ package amv_scoreboard_pkg;
       end
     endfunction
 
-    // a directed case counts only when the model saw the neighbour it was built for
+    // A directed case counts only when the model saw the neighbour it was built for, or found the
+    // position unavailable where that is the case.
     function void check_probes(amv_cu cu);
       logic [1:0] sources [4];
       sources = '{SOURCE_FIELD, SOURCE_COLUMN_SET, SOURCE_LINE, SOURCE_HELD};
       foreach (cu.probe_position[i]) begin
         position_t position = model.positions[cu.probe_position[i]];
         probes++;
-        if (position.available && position.source == sources[cu.probe_source[i]] && position.unit.inter_dir != 0
-            && (position.unit.affine || !cu.probe_affine[i]))
+        if (cu.probe_source[i] == FROM_NONE) begin
+          if (!position.available && !model.discarded)
+            probes_met++;
+          else
+            fail($sformatf("stimulus: cu %0d (%s) finds its neighbour %0d available or is discarded", taken,
+                           cu.describe(), cu.probe_position[i]));
+        end
+        else if (position.available && position.source == sources[cu.probe_source[i]] && position.unit.inter_dir != 0
+                 && (position.unit.affine || !cu.probe_affine[i]))
           probes_met++;
         else
           fail($sformatf("stimulus: cu %0d (%s) misses its directed neighbour %0d (available %0b, source %0d, inter_dir %0d, affine %0b)",
@@ -203,8 +222,24 @@ package amv_scoreboard_pkg;
         end
       end
 
-      if (entry.remaining.num() == 0 || data[319] === 1'b1)
+      if (entry.remaining.num() == 0 || data[319] === 1'b1) begin
+        last_beat_cycles[entry.number] = cycle;
         void'(queue.pop_front());
+      end
+    endfunction
+
+    // edges from the transfer of an outside cu to the next transfer, shortest over the run
+    function longint outside_spacing();
+      longint shortest = -1;
+      foreach (outside_numbers[i]) begin
+        int number = outside_numbers[i];
+        if (number + 1 < take_cycles.size()) begin
+          longint spacing = take_cycles[number + 1] - take_cycles[number];
+          if (shortest < 0 || spacing < shortest)
+            shortest = spacing;
+        end
+      end
+      return shortest;
     endfunction
 
     function bit idle();

@@ -210,6 +210,20 @@ module amv_tb;
     core_quiet_before <= core_quiet;
   end
 
+  // The clear of ERROR acts at the first core edge that sees axi_bvalid high, and a read returns the
+  // core registers as the edge before the one that raised axi_rvalid left them.
+  logic bvalid_before = 1'b0;
+  logic rvalid_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (axi_bvalid === 1'b1 && !bvalid_before)
+      axi.bvalid_rises.push_back(core_cycle);
+    if (axi_rvalid === 1'b1 && !rvalid_before)
+      axi.rvalid_rises.push_back(core_cycle);
+    bvalid_before <= axi_bvalid === 1'b1;
+    rvalid_before <= axi_rvalid === 1'b1;
+  end
+
   // watchdog
   always @(posedge core_clk) begin
     if (intake.transfers + board.total_beats != progress_mark) begin

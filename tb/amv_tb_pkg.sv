@@ -7,6 +7,7 @@ package amv_tb_pkg;
 
   // neighbour positions and the stores they are read from
   localparam int POSITION_A1 = 1;
+  localparam int POSITION_B0 = 3;
   localparam int POSITION_B1 = 4;
   localparam int POSITION_B2 = 5;
   localparam int POSITION_B3 = 6;
@@ -14,6 +15,7 @@ package amv_tb_pkg;
   localparam int FROM_COLUMN_SET = 1;
   localparam int FROM_LINE = 2;
   localparam int FROM_HELD = 3;
+  localparam int FROM_NONE = 4;
 
   localparam int ADDR_CTRL = 'h000;
   localparam int ADDR_PIC_SIZE = 'h004;
@@ -23,7 +25,7 @@ package amv_tb_pkg;
   localparam int ADDR_LIST_LATENCY = 'h014;
   localparam int ADDR_ID = 'h018;
 
-  localparam logic [31:0] ID_VALUE = 32'h414D_5601;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5602;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -97,6 +99,9 @@ package amv_tb_pkg;
     bit noisy;
     logic [191:0] noise;
 
+    // whether the model must find the cu outside the picture: -1 either, 0 inside, 1 outside
+    int expect_outside;
+
     // neighbours that a directed case must reach: position, store, and whether it is affine
     int probe_position [$];
     int probe_source [$];
@@ -105,6 +110,7 @@ package amv_tb_pkg;
     function new();
       noisy = 0;
       noise = '0;
+      expect_outside = -1;
       six_param = 0;
       sub8 = 0;
       first_pic = 0;
@@ -227,10 +233,13 @@ package amv_tb_pkg;
     endfunction
   endclass
 
+  // width and height are PIC_SIZE; the cus tile the coded size, which is larger for a picture with cus outside it
   class amv_picture;
     int index;
     int width;
     int height;
+    int coded_width;
+    int coded_height;
     bit bipred_zero;
     amv_cu cus [$];
 
@@ -240,6 +249,14 @@ package amv_tb_pkg;
 
     function int ctu_rows();
       return (height + 15) >> 4;
+    endfunction
+
+    function int tiled_width();
+      return coded_width > 0 ? coded_width : width;
+    endfunction
+
+    function int tiled_height();
+      return coded_height > 0 ? coded_height : height;
     endfunction
 
     function int count_kind(int kind);
@@ -507,6 +524,10 @@ package amv_tb_pkg;
     int ctu_index = -1;
     int expected_col = 0;
     int expected_row = 0;
+    int width = picture.tiled_width();
+    int height = picture.tiled_height();
+    int columns = (width + 15) >> 4;
+    int rows = (height + 15) >> 4;
     string problem = "";
 
     foreach (picture.cus[i]) begin
@@ -534,8 +555,8 @@ package amv_tb_pkg;
         return $sformatf("cu %s has a bad geometry", cu.describe());
       if (cu.x + 8 * w8 > 128 || cu.y + 8 * h8 > 128)
         return $sformatf("cu %s leaves its ctu", cu.describe());
-      if (128 * cu.ctu_col + cu.x + 8 * w8 > 8 * picture.width || 128 * cu.ctu_row + cu.y + 8 * h8 > 8 * picture.height)
-        return $sformatf("cu %s leaves the picture", cu.describe());
+      if (128 * cu.ctu_col + cu.x + 8 * w8 > 8 * width || 128 * cu.ctu_row + cu.y + 8 * h8 > 8 * height)
+        return $sformatf("cu %s leaves the coded picture", cu.describe());
       if (cu.is_affine() && (cu.log2_w < 4 || cu.log2_h < 4))
         return $sformatf("affine cu %s is below 16x16", cu.describe());
       for (int a = 0; a < w8; a++)
@@ -553,18 +574,17 @@ package amv_tb_pkg;
       if (cu.last_ctu) begin
         for (int a = 0; a < 16; a++)
           for (int b = 0; b < 16; b++)
-            if (tiled[a][b] == 0 && 128 * cu.ctu_col + 8 * a < 8 * picture.width
-                && 128 * cu.ctu_row + 8 * b < 8 * picture.height)
+            if (tiled[a][b] == 0 && 128 * cu.ctu_col + 8 * a < 8 * width && 128 * cu.ctu_row + 8 * b < 8 * height)
               return $sformatf("ctu (%0d,%0d) leaves block (%0d,%0d) uncovered", cu.ctu_col, cu.ctu_row, a, b);
         expected_col = cu.ctu_col + 1;
         expected_row = cu.ctu_row;
-        if (expected_col == picture.ctu_columns()) begin
+        if (expected_col == columns) begin
           expected_col = 0;
           expected_row++;
         end
       end
     end
-    if (expected_row != picture.ctu_rows() || expected_col != 0)
+    if (expected_row != rows || expected_col != 0)
       return "picture ends before its last ctu";
     return problem;
   endfunction

@@ -27,6 +27,9 @@ package amv_tests_pkg;
         "axi": run_axi();
         "resets": run_resets();
         "bypass": run_bypass();
+        "outside": run_outside();
+        "outside_control": run_outside_control();
+        "outside_random": run_outside_random();
         default: fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -84,12 +87,12 @@ package amv_tests_pkg;
     // STATUS, ERROR and CU_COUNT against the model once the block is idle, then ERROR cleared
     task automatic check_core_registers(string where);
       repeat (60) @(posedge vif.core_clk);
-      axi.expect_register(ADDR_ERROR, {30'd0, board.expected_error()}, where);
+      axi.expect_register(ADDR_ERROR, {29'd0, board.expected_error()}, where);
       axi.expect_register(ADDR_CU_COUNT, board.expected_count(), where);
       axi.expect_register(ADDR_STATUS, {29'd0, board.expected_wait_first(), 2'b00}, where);
-      if (board.expected_error() != 2'b00) begin
-        axi.write_ok(ADDR_ERROR, 32'h3);
-        board.clear_errors(2'b11);
+      if (board.expected_error() != 3'b000) begin
+        axi.write_ok(ADDR_ERROR, 32'h7);
+        board.clear_errors(3'b111);
         axi.expect_register(ADDR_ERROR, 32'h0, {where, ", after clearing"});
       end
     endtask
@@ -412,7 +415,7 @@ package amv_tests_pkg;
       axi.write_ok(ADDR_ERROR, 32'h1);
       axi.expect_register(ADDR_ERROR, 32'h2, "ERROR written with 1");
       axi.write_ok(ADDR_ERROR, 32'h2);
-      board.clear_errors(2'b11);
+      board.clear_errors(3'b011);
       axi.expect_register(ADDR_ERROR, 32'h0, "ERROR written with 2");
       axi.write_ok(ADDR_CU_COUNT, 32'h1234_5678);
       axi.expect_register(ADDR_CU_COUNT, 32'd4, "CU_COUNT written");
@@ -543,7 +546,7 @@ package amv_tests_pkg;
         cu = directed.add(picture, 0, 0, 0, 0, 4, 4, address == ADDR_ERROR ? KIND_MERGE : KIND_AMVP);
         cu.merge_idx = 5;
         axi.write_ok(address, address == ADDR_ERROR ? 32'h3 : 32'h0);
-        board.clear_errors(2'b11);
+        board.clear_errors(3'b011);
         program_registers(picture);
         start = intake.transfers;
         @(negedge vif.core_clk);
@@ -575,7 +578,7 @@ package amv_tests_pkg;
         else
           cleared = 1;
         axi.write_ok(address, address == ADDR_ERROR ? 32'h3 : 32'h0);
-        board.clear_errors(2'b11);
+        board.clear_errors(3'b011);
         board.affine_since_clear = 0;
         board.check_latency(0);
       end
@@ -762,6 +765,580 @@ package amv_tests_pkg;
         drain();
       end
       check_core_registers("resets at transfers");
+    endtask
+
+    // cus outside the picture
+
+    // A legal picture of 4x2 full ctus, after which row 31 of the field store, both column sets and
+    // line columns 0 to 63 hold entries written since the core reset.
+    task automatic prime_stores(int index);
+      amv_picture picture = stimulus.random_picture(index, 64, 32);
+      run_picture(picture);
+      drain();
+      check_core_registers("stores primed");
+    endtask
+
+    task automatic send_without_first(amv_picture picture);
+      string problem = finish_picture(picture);
+      if (problem != "")
+        fail({"stimulus: ", problem});
+      foreach (picture.cus[i]) begin
+        picture.cus[i].first_pic = 1'b0;
+        picture.cus[i].expect_outside = 0;
+        intake.send(picture.cus[i]);
+      end
+    endtask
+
+    task automatic run_outside();
+      amv_directed directed = new(random);
+      amv_picture picture;
+      logic [31:0] value;
+      int sizes [3][2];
+      int start;
+      string problem;
+
+      intake.gap_percent = 0;
+      bypass.valid_percent = 30;
+      stimulus = new(random);
+      prime_stores(0);
+
+      // cus across the right and bottom edges and in a ctu row beyond the picture, and the entries
+      // that later cus read next to them
+      for (int variant = 0; variant < 2; variant++) begin
+        field.ready_mode = variant;
+        picture = directed.outside_edges(1 + variant, variant);
+        run_picture(picture);
+        drain();
+        check_core_registers($sformatf("cus outside the edges, variant %0d", variant));
+      end
+      check_latency("cus outside the edges", 1'b0);
+
+      // a carried ctu end copies only the columns inside the picture
+      picture = directed.outside_columns(10);
+      run_picture(picture);
+      drain();
+      check_core_registers("carried ctu end of a ctu 12 columns wide");
+
+      // no ctu end in a ctu row beyond the picture, seen through line columns right of the next picture
+      picture = directed.outside_rows(11);
+      run_picture(picture);
+      picture = directed.outside_narrow(12);
+      run_picture(picture);
+      drain();
+      check_core_registers("ctu row beyond the picture, then a narrower picture");
+
+      // PIC_SIZE with a zero field: every cu is outside, STATUS.busy stays 0 and LIST_LATENCY keeps 0
+      field.ready_mode = 0;
+      sizes = '{'{0, 0}, '{0, 20}, '{20, 0}};
+      foreach (sizes[i]) begin
+        picture = directed.outside_empty(3 + i, sizes[i][0], sizes[i][1]);
+        run_picture(picture);
+        while (intake.queued() > 0) begin
+          axi.read_ok(ADDR_STATUS, value);
+          if (value[0] !== 1'b0)
+            fail($sformatf("PIC_SIZE %0dx%0d: STATUS reads 0x%08h while only outside cus arrive", sizes[i][0],
+                           sizes[i][1], value));
+        end
+        drain();
+        axi.expect_register(ADDR_ERROR, 32'h4, $sformatf("PIC_SIZE %0dx%0d", sizes[i][0], sizes[i][1]));
+        check_core_registers($sformatf("PIC_SIZE %0dx%0d", sizes[i][0], sizes[i][1]));
+      end
+      check_latency("pictures with PIC_SIZE zero", 1'b0);
+
+      // after a core reset, cus without first_pic are discarded unjudged and set ERROR.discarded only
+      core_reset_pulse(4);
+      repeat (10) @(posedge vif.core_clk);
+      send_without_first(directed.outside_empty(6, 0, 0));
+      drain();
+      axi.expect_register(ADDR_ERROR, 32'h1, "outside cus while waiting for a first cu");
+      check_core_registers("outside cus while waiting for a first cu");
+
+      // the first cu after them is judged at ctu (0,0), however many first_ctu flags they carried
+      run_picture(directed.whole_ctu(9));
+      drain();
+      check_core_registers("one 128x128 cu after discarded cus");
+
+      // an outside first cu of a picture ends the wait after a core reset and samples CTRL and PIC_SIZE
+      // for the picture
+      core_reset_pulse(4);
+      repeat (10) @(posedge vif.core_clk);
+      picture = directed.outside_first(7);
+      problem = finish_picture(picture);
+      if (problem != "")
+        fail({"stimulus: ", problem});
+      program_registers(picture);
+      start = intake.transfers;
+      intake.send(picture.cus[0]);
+      wait_transfers(start + 1);
+      repeat (20) @(posedge vif.core_clk);
+      axi.expect_register(ADDR_STATUS, 32'h0, "after an outside first cu");
+      axi.expect_register(ADDR_ERROR, 32'h4, "after an outside first cu");
+      axi.write_ok(ADDR_PIC_SIZE, size_word(44, 20));
+      axi.write_ok(ADDR_CTRL, 32'h1);
+      board.registers(1'b1, 1'b0, 44, 20);
+      for (int i = 1; i < picture.cus.size(); i++)
+        intake.send(picture.cus[i]);
+      drain();
+      check_core_registers("picture with an outside first cu");
+
+      picture = stimulus.random_picture(8, 40, 24);
+      run_picture(picture);
+      drain();
+      check_core_registers("picture after the outside cases");
+      check_latency("picture after the outside cases", 1'b0);
+
+      $display("directed neighbours reached: %0d of %0d", board.probes_met, board.probes);
+      if (board.probes == 0 || board.probes_met != board.probes)
+        fail("outside pictures miss some of their neighbour cases");
+      $display("outside cus: %0d of %0d taken", board.outside, board.taken);
+      $display("shortest spacing from an outside transfer to the next: %0d edges", board.outside_spacing());
+    endtask
+
+    // two 16x16 cus in a picture 16x16 samples: the first, with first_pic, is kept, the second lies
+    // right of the picture
+    function automatic amv_picture error_picture(amv_directed directed, int index, int first_kind);
+      amv_picture picture = directed.start(index, 2, 2, 1'b0);
+      amv_cu cu;
+      string problem;
+
+      picture.coded_width = 4;
+      picture.coded_height = 2;
+      cu = directed.add(picture, 0, 0, 0, 0, 4, 4, first_kind);
+      cu.merge_idx = 7;
+      void'(directed.add(picture, 0, 0, 16, 0, 4, 4, KIND_AMVP));
+      directed.mark_outside(picture);
+      problem = finish_picture(picture);
+      if (problem != "")
+        fail({"stimulus: ", problem});
+      return picture;
+    endfunction
+
+    task automatic send_error_picture(amv_picture picture);
+      program_registers(picture);
+      intake.send(picture.cus[0]);
+      intake.send(picture.cus[1]);
+      drain();
+    endtask
+
+    task automatic write_error(logic [31:0] value, logic [3:0] strobe, logic [2:0] expected);
+      logic [1:0] response;
+      string where = $sformatf("ERROR written with 0x%08h, strobe %04b", value, strobe);
+      axi.write(ADDR_ERROR, value, strobe, response);
+      if (response !== RESP_OKAY)
+        fail($sformatf("%s: response %0d", where, response));
+      if (strobe[0])
+        board.clear_errors(value[2:0]);
+      if (board.expected_error() !== expected)
+        fail($sformatf("%s: the model gives 0x%0h, the bench 0x%0h", where, board.expected_error(), expected));
+      axi.expect_register(ADDR_ERROR, {29'd0, expected}, where);
+    endtask
+
+    // each ERROR bit is cleared by its own bit in byte 0 of a write
+    task automatic error_bits();
+      amv_directed directed = new(random);
+
+      core_reset_pulse(4);
+      repeat (10) @(posedge vif.core_clk);
+      send_without_first(error_picture(directed, 0, KIND_TRANS));
+      send_error_picture(error_picture(directed, 1, KIND_MERGE));
+      axi.expect_register(ADDR_ERROR, 32'h7, "discarded, merge index and outside cus");
+      if (board.expected_error() !== 3'b111)
+        fail("model: ERROR is not 0x7 after discarded, merge index and outside cus");
+      write_error(32'h3, 4'hF, 3'b100);
+      write_error(32'h0, 4'hF, 3'b100);
+      write_error(32'hFFFF_FF00, 4'hF, 3'b100);
+      write_error(32'h4, 4'b1110, 3'b100);
+      write_error(32'h4, 4'b0001, 3'b000);
+
+      send_error_picture(error_picture(directed, 2, KIND_MERGE));
+      write_error(32'h4, 4'hF, 3'b010);
+      write_error(32'h2, 4'hF, 3'b000);
+      send_error_picture(error_picture(directed, 3, KIND_MERGE));
+      write_error(32'h1, 4'hF, 3'b110);
+      write_error(32'h5, 4'hF, 3'b010);
+      write_error(32'h7, 4'hF, 3'b000);
+      check_core_registers("ERROR bits");
+    endtask
+
+    // Sets up an event of one cu: for an outside cu a picture whose first cu has been kept, for a
+    // discarded cu a core reset. Returns the cu to send.
+    task automatic error_event(input amv_directed directed, input int index, input bit outside, output amv_cu cu);
+      amv_picture picture = error_picture(directed, index, KIND_TRANS);
+      if (outside) begin
+        axi.write_ok(ADDR_ERROR, 32'h7);
+        board.clear_errors(3'b111);
+        program_registers(picture);
+        intake.send(picture.cus[0]);
+        drain();
+      end
+      else begin
+        core_reset_pulse(4);
+        repeat (10) @(posedge vif.core_clk);
+        picture.cus[1].expect_outside = 0;
+      end
+      cu = picture.cus[1];
+    endtask
+
+    // A cu and an access to ERROR offered offset core cycles apart, the cu first when offset is
+    // negative. The access is posted at a falling edge.
+    task automatic offer_with_access(amv_cu cu, int offset, bit write, logic [31:0] value, output int index);
+      @(negedge vif.core_clk);
+      if (offset < 0) begin
+        intake.send(cu);
+        repeat (-offset) @(negedge vif.core_clk);
+      end
+      index = write ? axi.post_write(ADDR_ERROR, value, 4'hF) : axi.post_read(ADDR_ERROR);
+      if (offset > 0) begin
+        repeat (offset) @(negedge vif.core_clk);
+        intake.send(cu);
+      end
+      else if (offset == 0) begin
+        intake.send(cu);
+      end
+    endtask
+
+    // The event is set one core cycle after the transfer at edge T, and a read made at the cfg edge R
+    // returns the registers as edge R - 1 left them. axi_rvalid rises at R and is first seen at R + 1,
+    // so the read shows the event exactly when R - 1 >= T + 1.
+    task automatic error_set_sweep(bit outside);
+      amv_directed directed = new(random);
+      amv_cu cu;
+      string name = outside ? "outside" : "discarded";
+      int bit_index = outside ? 2 : 0;
+      int index;
+      int rise_count;
+      logic [31:0] value;
+      logic [1:0] response;
+      bit done;
+      bit expected;
+      longint taken;
+      longint read_edge;
+      int seen [2] = '{0, 0};
+
+      for (int offset = -6; offset <= 6; offset++) begin
+        error_event(directed, 20 + offset, outside, cu);
+        rise_count = axi.rvalid_rises.size();
+        offer_with_access(cu, offset, 1'b0, 32'h0, index);
+        axi.wait_read(index, value, response, done);
+        drain();
+        if (!done || axi.rvalid_rises.size() <= rise_count) begin
+          fail("ERROR set sweep: the read was not answered");
+          continue;
+        end
+        taken = board.take_cycles[board.take_cycles.size() - 1];
+        read_edge = axi.rvalid_rises[rise_count] - 1;
+        expected = read_edge - 1 >= taken + 1;
+        seen[expected]++;
+        if (value[bit_index] !== expected)
+          fail($sformatf("ERROR.%s: cu taken at edge %0d, read made at edge %0d gives %0b, expected %0b",
+                         name, taken, read_edge, value[bit_index], expected));
+      end
+      $display("ERROR.%s set sweep: %0d reads before the event, %0d after", name, seen[0],
+               seen[1]);
+      if (seen[0] == 0 || seen[1] == 0)
+        fail($sformatf("ERROR.%s set sweep never saw both outcomes", name));
+      check_core_registers("ERROR set sweep");
+    endtask
+
+    // The clear acts at the first core edge that sees axi_bvalid high, C, and the event at T + 1 for
+    // a transfer at T. The bit stays set when C <= T + 1, the same edge included.
+    task automatic error_clear_sweep(bit outside);
+      amv_directed directed = new(random);
+      amv_cu cu;
+      string name = outside ? "outside" : "discarded";
+      int bit_index = outside ? 2 : 0;
+      logic [2:0] mask = outside ? 3'b100 : 3'b001;
+      int index;
+      int rise_count;
+      logic [31:0] value;
+      logic [1:0] response;
+      bit done;
+      bit expected;
+      longint taken;
+      longint clear_edge;
+      int seen [3] = '{0, 0, 0};
+
+      for (int offset = -8; offset <= 8; offset++) begin
+        error_event(directed, 40 + offset, outside, cu);
+        rise_count = axi.bvalid_rises.size();
+        offer_with_access(cu, offset, 1'b1, {29'd0, mask}, index);
+        axi.wait_write(index, response, done);
+        drain();
+        if (!done || axi.bvalid_rises.size() <= rise_count) begin
+          fail("ERROR clear sweep: the write was not answered");
+          continue;
+        end
+        taken = board.take_cycles[board.take_cycles.size() - 1];
+        clear_edge = axi.bvalid_rises[rise_count];
+        expected = clear_edge <= taken + 1;
+        if (clear_edge < taken + 1)
+          seen[0]++;
+        else if (clear_edge == taken + 1)
+          seen[1]++;
+        else
+          seen[2]++;
+        if (!expected)
+          board.clear_errors(mask);
+        axi.read_ok(ADDR_ERROR, value);
+        if (value[bit_index] !== expected)
+          fail($sformatf("ERROR.%s: cu taken at edge %0d, clear at edge %0d leaves %0b, expected %0b",
+                         name, taken, clear_edge, value[bit_index], expected));
+      end
+      $display("ERROR.%s clear sweep: %0d clears before the event, %0d in its cycle, %0d after",
+               name, seen[0], seen[1], seen[2]);
+      if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0)
+        fail($sformatf("ERROR.%s clear sweep never met the event in its own cycle, or missed a side",
+                       name));
+      check_core_registers("ERROR clear sweep");
+    endtask
+
+    // The outside cu that ends ctu (1,0) is offered at offset 0, with the rest of the picture behind
+    // it, and the reset input falls at offset core cycles (the cu follows the reset when negative):
+    // before the transfer, at it, and in the cycles of the event, the carried ctu end and the wait.
+    task automatic outside_reset_sweep(bit core);
+      amv_directed directed = new(random);
+      amv_picture picture;
+      amv_cu last;
+      int split = 7;
+      string domain = core ? "core" : "register";
+      string where;
+
+      for (int offset = -3; offset <= 10; offset++) begin
+        where = $sformatf("%s reset %0d cycles from an outside cu", domain, offset);
+        picture = directed.outside_reset(60 + offset);
+        if (finish_picture(picture) != "")
+          fail("stimulus: the reset sweep's picture is not tiled");
+        last = picture.cus[split];
+        if (last.expect_outside != 1 || !last.last_ctu)
+          fail("stimulus: the reset sweep's cu is not an outside last cu");
+        program_registers(picture);
+
+        // the cus behind the reset are discarded unjudged
+        for (int i = split; i < picture.cus.size(); i++) begin
+          picture.cus[i].expect_outside = -1;
+          picture.cus[i].probe_position.delete();
+          picture.cus[i].probe_source.delete();
+          picture.cus[i].probe_affine.delete();
+        end
+        for (int i = 0; i < split; i++)
+          intake.send(picture.cus[i]);
+        drain();
+        @(negedge vif.core_clk);
+        fork
+          begin
+            if (offset < 0)
+              repeat (-offset) @(negedge vif.core_clk);
+            for (int i = split; i < picture.cus.size(); i++)
+              intake.send(picture.cus[i]);
+          end
+          begin
+            if (offset > 0)
+              repeat (offset) @(negedge vif.core_clk);
+            if (core)
+              core_reset_pulse(4);
+            else
+              cfg_reset_pulse(4);
+          end
+        join
+        drain();
+        if (!core)
+          axi.expect_register(ADDR_PIC_SIZE, 32'h0, where);
+        check_core_registers(where);
+
+        // the whole picture again
+        picture = directed.outside_reset(80 + offset);
+        run_picture(picture);
+        drain();
+        check_core_registers({where, ", next picture"});
+      end
+    endtask
+
+    // A write to ERROR is made or not when a register reset meets it, and a made write clears once.
+    // Address and data are posted apart, so that the reset can find one of them held in the slave.
+    task automatic clear_at_register_reset();
+      amv_directed directed = new(random);
+      int rise_count;
+      bit made;
+      int seen [2] = '{0, 0};
+
+      for (int offset = -2; offset < 8; offset++) begin
+        send_error_picture(error_picture(directed, 100 + offset, KIND_TRANS));
+        if (board.expected_error() != 3'b100)
+          fail("model: ERROR.outside is not set alone before the register reset");
+        axi.skew_percent = 100;
+        @(negedge vif.cfg_clk);
+        rise_count = axi.bvalid_rises.size();
+        fork
+          begin
+            if (offset < 0)
+              repeat (-offset) @(negedge vif.cfg_clk);
+            void'(axi.post_write(ADDR_ERROR, 32'h4, 4'hF));
+          end
+          begin
+            if (offset > 0)
+              repeat (offset) @(negedge vif.cfg_clk);
+            cfg_reset_pulse(4);
+          end
+        join
+        repeat (8) @(posedge vif.cfg_clk);
+        axi.skew_percent = 0;
+        made = axi.bvalid_rises.size() > rise_count;
+        seen[made]++;
+        if (made)
+          board.clear_errors(3'b100);
+        axi.expect_register(ADDR_ERROR, {29'd0, board.expected_error()},
+                            $sformatf("clear of ERROR with a register reset %0d cfg cycles from it, write made %0b", offset,
+                                      made));
+        axi.write_ok(ADDR_ERROR, 32'h7);
+        board.clear_errors(3'b111);
+      end
+      $display("clears of ERROR meeting a register reset: %0d not made, %0d made", seen[0], seen[1]);
+      if (seen[0] == 0 || seen[1] == 0)
+        fail("clears of ERROR meeting a register reset never saw both outcomes");
+    endtask
+
+    // STATUS.busy, as the edge before the one that made the read left it, is 1 from the transfer of a
+    // kept cu to its last beat, and 0 once the last kept cu has been out for 60 cycles while only
+    // outside cus arrive.
+    task automatic status_busy();
+      amv_directed directed = new(random);
+      amv_picture picture = directed.outside_busy(130);
+      longint sampled [$];
+      logic [31:0] values [$];
+      bit polling = 1;
+      int inside_reads = 0;
+      int outside_reads = 0;
+      int first_cu = board.taken;
+
+      field.ready_mode = 1;
+      intake.gap_percent = 100;
+      intake.gap_max = 16;
+      program_registers(picture);
+      fork
+        begin
+          send_picture(picture);
+          drain();
+          polling = 0;
+        end
+        begin
+          while (polling) begin
+            int rise_count = axi.rvalid_rises.size();
+            logic [31:0] value;
+            axi.read_ok(ADDR_STATUS, value);
+            if (axi.rvalid_rises.size() > rise_count) begin
+              sampled.push_back(axi.rvalid_rises[rise_count] - 2);
+              values.push_back(value);
+            end
+          end
+        end
+      join
+      intake.gap_percent = 0;
+      intake.gap_max = 8;
+      field.ready_mode = 0;
+
+      foreach (sampled[r]) begin
+        bit kept_inside = 0;
+        bit quiet = 1;
+        bit near_outside = 0;
+        for (int n = first_cu; n < board.taken; n++) begin
+          longint taken = board.take_cycles[n];
+          if (board.last_beat_cycles.exists(n)) begin
+            if (taken < sampled[r] && sampled[r] < board.last_beat_cycles[n])
+              kept_inside = 1;
+            if (taken <= sampled[r] && board.last_beat_cycles[n] + 60 > sampled[r])
+              quiet = 0;
+          end
+          else if (taken <= sampled[r] && sampled[r] <= taken + 16) begin
+            near_outside = 1;
+          end
+        end
+        if (kept_inside) begin
+          inside_reads++;
+          if (values[r][0] !== 1'b1)
+            fail($sformatf("STATUS reads 0x%08h as of edge %0d, inside a kept cu", values[r], sampled[r]));
+        end
+        if (quiet && near_outside) begin
+          outside_reads++;
+          if (values[r][0] !== 1'b0)
+            fail($sformatf("STATUS reads 0x%08h as of edge %0d, among outside cus only", values[r], sampled[r]));
+        end
+      end
+      $display("STATUS reads: %0d inside kept cus, %0d among outside cus only", inside_reads, outside_reads);
+      if (inside_reads == 0 || outside_reads == 0)
+        fail("STATUS reads miss the time of kept cus or of outside cus only");
+      check_core_registers("STATUS.busy");
+    endtask
+
+    task automatic run_outside_control();
+      field.ready_mode = 0;
+      intake.gap_percent = 0;
+      bypass.valid_percent = 40;
+
+      axi.expect_register(ADDR_ID, ID_VALUE, "ID");
+      axi.write_ok(ADDR_ID, 32'hFFFF_FFFF);
+      axi.expect_register(ADDR_ID, ID_VALUE, "ID written with ones");
+      axi.write_ok(ADDR_ID, 32'h0);
+      axi.expect_register(ADDR_ID, ID_VALUE, "ID written with 0");
+
+      error_bits();
+      error_set_sweep(1'b1);
+      error_set_sweep(1'b0);
+      error_clear_sweep(1'b1);
+      error_clear_sweep(1'b0);
+      outside_reset_sweep(1'b1);
+      outside_reset_sweep(1'b0);
+      clear_at_register_reset();
+      status_busy();
+      $display("outside cus: %0d of %0d taken", board.outside, board.taken);
+    endtask
+
+    // random pictures coded larger than PIC_SIZE, the last one with a ctu column more than the picture
+    // has, so that its ctus wrap into the picture's next rows
+    task automatic run_outside_random();
+      amv_picture picture;
+      int width;
+      int height;
+      int columns;
+      int coded_width;
+      int coded_height;
+
+      field.ready_mode = 1;
+      intake.gap_percent = 30;
+      bypass.valid_percent = 60;
+      stimulus = new(random);
+      prime_stores(0);
+
+      for (int index = 1; index <= 4; index++) begin
+        width = random.range(9, 60);
+        height = random.range(5, 40);
+        columns = (width + 15) >> 4;
+        if (index == 4)
+          coded_width = random.range(16 * columns + 1, 16 * columns + 16);
+        else if (width < 16 * columns)
+          coded_width = random.range(width + 1, 16 * columns);
+        else
+          coded_width = width;
+        coded_height = random.range(height + 1, height + 24);
+        picture = stimulus.random_picture(index, coded_width, coded_height);
+        picture.coded_width = coded_width;
+        picture.coded_height = coded_height;
+        picture.width = width;
+        picture.height = height;
+        $display("picture %0d: PIC_SIZE %0d x %0d samples, coded %0d x %0d, %0d cus", index, 8 * width, 8 * height,
+                 8 * coded_width, 8 * coded_height, picture.cus.size());
+        run_picture(picture);
+        if (index == 2) begin
+          drain();
+          check_core_registers("first two pictures with outside cus");
+          check_latency("first two pictures with outside cus", 1'b0);
+        end
+      end
+      drain();
+      check_core_registers("random pictures with outside cus");
+      check_latency("random pictures with outside cus", 1'b0);
+      $display("outside cus: %0d of %0d taken", board.outside, board.taken);
+      if (board.outside == 0)
+        fail("random pictures with outside cus have none");
     endtask
 
     // the pass-through on its own clock while the core runs
