@@ -3,27 +3,6 @@ Peppermint-AMV interface
 
 Peppermint-AMV takes coding-unit descriptors from the entropy decoder on the CU intake, and delivers the subblock motion field of every inter CU to motion compensation on the field output. A 512-bit sample bus passes through on its own clock, and an AXI4-Lite slave holds the configuration and status registers. This document gives what is seen at the ports and registers. The derivation rules behind the field are in the block specification (Peppermint-AMV specification).
 
-Revisions
----------
-
-This document describes two revisions of the block. For a picture in which every CU lies inside the picture they behave alike at every port and register except ``ID``, with the same pins, timing budgets, throughput and list latency. The ECO revision defines the outcome of a CU descriptor outside the picture, which the released revision does not support. Rules that apply to the ECO revision only are marked as such.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - release
-     - ``ID``
-     - difference
-   * - released
-     - 1.2 and earlier
-     - 0x414D5601
-     -
-   * - ECO revision
-     - 1.3
-     - 0x414D5602
-     - a CU outside the picture is taken and discarded, and sets ``ERROR.outside`` (see Descriptors outside the picture)
-
 Ports
 -----
 
@@ -125,7 +104,7 @@ The field output transfers one beat a cycle while ``fo_ready`` stays high. A bea
 CU descriptor
 -------------
 
-``ci_data`` holds one CU. Positions and sizes are in luma samples unless stated. A CU is 8 to 128 samples wide and high, in powers of two, lies inside one CTU of 128x128 samples, and starts on a multiple of 8 samples. In the released revision it must also lie inside the picture. The ECO revision takes and discards a CU outside the picture (see Descriptors outside the picture). Affine CUs are at least 16x16. The descriptors of a picture arrive in decode order, CTU by CTU in raster order, and inside a CTU in the decode order of its quadtree, binary and extended quadtree splits.
+``ci_data`` holds one CU. Positions and sizes are in luma samples unless stated. A CU is 8 to 128 samples wide and high, in powers of two, lies inside one CTU of 128x128 samples, and starts on a multiple of 8 samples. A CU that does not lie wholly inside the picture is taken and discarded (see Descriptors outside the picture). Affine CUs are at least 16x16. The descriptors of a picture arrive in decode order, CTU by CTU in raster order, and inside a CTU in the decode order of its quadtree, binary and extended quadtree splits.
 
 .. list-table:: header, bits 47:0
    :header-rows: 1
@@ -211,8 +190,6 @@ The 144-bit union in bits 191:48 depends on ``kind``. Its MVs are signed two's c
 Descriptors outside the picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This subsection applies to the ECO revision only.
-
 A CU is outside the picture when any of its samples lies right of or below it. Let ``col`` and ``row`` be the column and row of the CU's CTU in the picture, counted from the ``first_pic`` and ``first_ctu`` flags as the block specification gives (Peppermint-AMV specification, Coordinates), and let ``width`` and ``height`` be the ``PIC_SIZE`` fields. With the CU's width W and height H in samples, a CU is outside when one of the following holds, in 8-sample units.
 
 .. list-table::
@@ -225,13 +202,13 @@ A CU is outside the picture when any of its samples lies right of or below it. L
    * - below
      - 16 ``row`` + ``cu_y``/2 + H/8 > ``height``
 
-Every CU of a CTU row at or beyond ``(height + 15) >> 4`` is therefore outside. ``PIC_SIZE`` is taken as the core sampled it at the picture's first CU. In the ECO revision the core samples ``PIC_SIZE`` for a first CU of a picture at the edge at which ``ci_ready`` rises for it, one edge before the transfer, and judges that CU against the same value. A CU that lies partly inside the picture is outside, and no part of it is decoded.
+Every CU of a CTU row at or beyond ``(height + 15) >> 4`` is therefore outside. ``PIC_SIZE`` is taken as the core sampled it at the picture's first CU. The core samples ``PIC_SIZE`` for a first CU of a picture at the edge at which ``ci_ready`` rises for it, one edge before the transfer, and judges that CU against the same value. A CU that lies partly inside the picture is outside, and no part of it is decoded.
 
 An outside CU is taken on the intake like any other CU, with one cycle of ``ci_ready``, and is discarded in the same way as a CU that arrives while the core waits for a first CU after a core reset. It sends no beats and writes no store. It counts in ``CU_COUNT``, leaves ``LIST_LATENCY`` unchanged, and sets ``ERROR.outside`` one ``core_clk`` cycle after its transfer. It never sets ``ERROR.discarded``, it does not raise ``STATUS.busy``, and ``STATUS.wait_first`` stays 0. The CTU position advances for it as for a CU that is kept, so the later CUs of the picture keep their places.
 
 Because an outside CU writes no store, the later CUs of its CTU see the units that it covers as not decoded. A later CU can still read, as available, a unit that an outside CU covers inside the picture, as a left neighbour from the next CTU of the row or as an above neighbour from the next CTU row. Such a read returns what the store last held at that place, written by a CU of an earlier CTU, or undefined motion if nothing was written there since the last core reset. The CU that reads it is derived from that motion. Its beats keep their number, order rules and ``last`` flag, and only their MVs and reference indices carry what was read. The block specification gives these reads in full (Peppermint-AMV specification, Descriptors outside the picture). A picture during which ``ERROR.outside`` is set must therefore be treated as corrupt.
 
-.. list-table:: outcomes with CUs outside the picture (ECO revision)
+.. list-table:: outcomes with CUs outside the picture
    :header-rows: 1
 
    * - case
@@ -241,7 +218,7 @@ Because an outside CU writes no store, the later CUs of its CTU see the units th
    * - ``PIC_SIZE`` width or height 0
      - Every CU of the picture is outside. Other values outside 1 to 960 and 1 to 540 remain unsupported.
    * - CU while the core waits for a first CU after a core reset
-     - A CU without ``first_pic`` is discarded as in the released revision and sets ``ERROR.discarded`` only, because the core has no picture size to judge it by. A CU with ``first_pic`` ends the wait and is judged against the ``PIC_SIZE`` that it samples.
+     - A CU without ``first_pic`` is discarded as any CU in that wait (see Resets) and sets ``ERROR.discarded`` only, because the core has no picture size to judge it by. A CU with ``first_pic`` ends the wait and is judged against the ``PIC_SIZE`` that it samples.
    * - CU offered right after an outside CU, with ``ci_valid`` held high
      - The next transfer is made at the fifth edge after the outside CU's transfer at the earliest (the third edge after a CU discarded during the wait after a core reset). When the outside CU carries ``last_ctu``, the next transfer also waits until the end of its CTU has been captured in the write-back. The next CU is then processed as if the outside CU had not been sent, apart from the CTU start or end that the outside CU carries.
    * - core reset after the transfer of an outside CU
@@ -342,7 +319,7 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture
    * - 0x00C
      - ``ERROR``
-     - 0 ``discarded``, 1 ``merge_index``, 2 ``outside`` (ECO revision only)
+     - 0 ``discarded``, 1 ``merge_index``, 2 ``outside``
      - RW1C
      - 0
      - a CU was discarded after a core reset; a merge index above 4 arrived (candidate 4 was used); a CU outside the picture was discarded
@@ -362,7 +339,7 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - ``ID``
      - 31:0
      - RO
-     - 0x414D5601 released, 0x414D5602 ECO revision
+     - 0x414D5602
      - block identification
 
 The core samples ``CTRL`` and ``PIC_SIZE`` when it starts a first CU of a picture and keeps the values for the whole picture. A change inside a picture takes effect at the next picture.
@@ -389,7 +366,7 @@ Each reset input is asynchronous and active low, and passes a two-stage synchron
      - ports while in reset and until released
      - minimum length
    * - ``core_rst_n``
-     - intake, derivation, field generator, write-back, status registers; the stores become undefined and nothing in them is read until it is written again, except in the ECO revision through a CU outside the picture (see Descriptors outside the picture)
+     - intake, derivation, field generator, write-back, status registers; the stores become undefined and nothing in them is read until it is written again, except through a CU outside the picture (see Descriptors outside the picture)
      - ``ci_ready`` 0, ``fo_valid`` 0
      - 4 ``core_clk`` cycles
    * - ``cfg_rst_n``
@@ -404,3 +381,21 @@ Each reset input is asynchronous and active low, and passes a two-stage synchron
 The minimum length covers the two synchronizer stages, one cycle in which every synchronous reset acts (clock gates are held open while their domain is in reset), and one cycle of margin. The synchronized reset falls at the second edge that samples the reset input high, and the ports take transfers from the edge after it: the first AXI4-Lite transfer can be made at the third ``cfg_clk`` edge that samples ``cfg_rst_n`` high, and ``byp_in_valid`` is first taken at the second ``byp_clk`` edge.
 
 A core reset inside a picture leaves the core without the picture's configuration and position. After a core reset the intake therefore takes CUs and discards them, with no beats and no store writes, until a CU with ``first_pic`` set arrives; ``STATUS.wait_first`` is 1 in that time and ``ERROR.discarded`` is set by the first CU discarded. A register reset inside a picture changes nothing in the picture in progress, because the core keeps the values it sampled; the next first CU of a picture waits until ``CTRL.enable`` is 1 again. A pass-through reset drops the words in its three stages.
+
+Revisions
+---------
+
+Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outside`` and the ``ID`` value 0x414D5602. Releases 1.0 to 1.2 required every CU to lie inside the picture. For a picture in which every CU does, every release behaves alike at every port and register except ``ID``, with the same pins, timing budgets, throughput and list latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - releases
+     - ``ID``
+     - CU outside the picture
+   * - 1.0 to 1.2
+     - 0x414D5601
+     - not supported, ``ERROR`` bit 2 reads 0
+   * - 1.3 and 2.0
+     - 0x414D5602
+     - taken and discarded, sets ``ERROR.outside``

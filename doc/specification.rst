@@ -3,7 +3,7 @@ Peppermint-AMV specification
 
 Peppermint-AMV derives the affine motion of AVS3 coding units and expands it into a motion field of 4x4 or 8x8 subblocks. It takes one 192-bit CU descriptor at a time from the entropy decoder, builds the affine merge list of five candidates or the affine AMVP list of two candidates for each reference list, sets up the 4- or 6-parameter model, and evaluates the model in ``LANES`` parallel lanes. The field goes to motion compensation at up to four MV pairs a cycle, and the right column and bottom row of every CU are written back into the CTU motion store, from which later CUs read their neighbours. A 512-bit sample bus from the reconstruction block to the loop filter passes through in three flop stages on its own clock. The block is hardened flat and placed twice in the decoder SoC, once in each decoder core.
 
-The ports, the descriptor and beat layouts, the registers and the resets are given in Peppermint-AMV interface. This document gives the function behind them, the stores, the schedule, and the physical plan. It covers the released revision (release 1.2) and the ECO revision (release 1.3), which differ only in the handling of CUs outside the picture (Peppermint-AMV interface, Revisions).
+The ports, the descriptor and beat layouts, the registers and the resets are given in Peppermint-AMV interface. This document gives the function behind them, the stores, the schedule, and the physical plan.
 
 Units
 -----
@@ -16,7 +16,7 @@ Units
      - function
    * - intake
      - ``amv_intake``
-     - input register, descriptor decode, CTU and picture tracking, acceptance interlock, and in the ECO revision the judgement of CUs outside the picture
+     - input register, descriptor decode, CTU and picture tracking, acceptance interlock, judgement of CUs outside the picture
    * - neighbour fetch
      - ``amv_fetch``
      - neighbour positions, availability, bank mapping, reads of the field, line and CP stores
@@ -70,7 +70,7 @@ Coordinates
 
 Units are 4x4 luma samples. A CTU holds 32x32 units, with unit (0, 0) at its top left. The current CU has its top-left unit at (``xc``, ``yc``) = (``cu_x``, ``cu_y``), a width ``W`` = 2^``log2_w`` and height ``H`` = 2^``log2_h`` in samples, and ``wu`` = W/4, ``hu`` = H/4 units.
 
-The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. In the released revision every CU lies inside the picture. The ECO revision discards a CU that does not (see Descriptors outside the picture).
+The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. A CU that does not lie wholly inside the picture is discarded (see Descriptors outside the picture).
 
 Neighbour positions
 ~~~~~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ The column sets and the CP stores swap roles at the first CU of each CTU: the se
    * - 236:235, 238:237
      - L0 and L1 reference index
 
-After a core reset every store is undefined. The availability rules read only what the current picture has written: the field store only for decoded units of the current CTU, the column set only of the left CTU of the same row, the line store only below the first CTU row, and a CP store only at an index that an affine unit of its CTU names. In the ECO revision a CU outside the picture is the exception (see Descriptors outside the picture, Stores after an outside CU).
+After a core reset every store is undefined. The availability rules read only what the current picture has written: the field store only for decoded units of the current CTU, the column set only of the left CTU of the same row, the line store only below the first CTU row, and a CP store only at an index that an affine unit of its CTU names. A CU outside the picture is the exception (see Descriptors outside the picture, Stores after an outside CU).
 
 Candidate lists
 ---------------
@@ -386,7 +386,7 @@ After the last CU of a CTU, the bottom row is copied into the line store, except
 
 The first CU of the next CTU of the same row, at unit (0, 0), reads position B2 at column 16 ``ctu_col`` - 1, which the copy has just written. It sees that column, and the first column of the affine CU that covers it, as they stood before the copy. The fetch unit holds these two entries in registers, taken from the line store before the copy writes them. No other position of the next CTU reads a column of the previous CTU.
 
-In the ECO revision an outside CU that carries ``last_ctu`` also ends its CTU. The intake requests the CTU end from the write-back with the CTU's column, its column count inside the picture and its last-row flag. It makes the request once these values and the picture's rows have settled for the outside CU's CTU, and before the next take is possible, so the next CU sees the capture busy in the acceptance interlock. The write-back then captures the two held entries and, except in the picture's last CTU row, copies row 31 into the line store for the CTU's columns inside the picture, as at the end of any CTU. The request is made only for a CTU row inside the picture (``ctu_row`` < ``(height + 15) >> 4``). For a CTU row beyond the picture nothing is captured or copied.
+An outside CU that carries ``last_ctu`` also ends its CTU. The intake requests the CTU end from the write-back with the CTU's column, its column count inside the picture and its last-row flag. It makes the request once these values and the picture's rows have settled for the outside CU's CTU, and before the next take is possible, so the next CU sees the capture busy in the acceptance interlock. The write-back then captures the two held entries and, except in the picture's last CTU row, copies row 31 into the line store for the CTU's columns inside the picture, as at the end of any CTU. The request is made only for a CTU row inside the picture (``ctu_row`` < ``(height + 15) >> 4``). For a CTU row beyond the picture nothing is captured or copied.
 
 The write-back's CTU end is the OR of this request and the field generator's, which comes with the first quad of a last CU, and takes the column, column count and last-row flag of the one that fires. The two never fire in the same cycle, because the intake takes the outside CU only after the previous CU's edge writes and the copy are done.
 
@@ -395,14 +395,14 @@ Ordering
 
 The intake takes CU N+1 only after every store write of CU N has been made: its edge units in the field store and column set, and its CP store entry. After the last CU of a CTU it also waits until the two entries above are held, and before the first CU of a new CTU row until the copy has been written. Field store writes of the next CTU wait until the copy has read row 31. Neighbour reads take priority over queued writes and over the copy.
 
-In the ECO revision an outside CU is taken only under every condition that a kept CU in its place would meet: the input register holds no kept CU, the builders are idle, the previous CU's edge writes and held-entry capture are done, and for the first CU of a CTU row the previous copy is done. An outside CU that carries ``last_ctu`` also waits until the previous copy is done.
+An outside CU is taken only under every condition that a kept CU in its place would meet: the input register holds no kept CU, the builders are idle, the previous CU's edge writes and held-entry capture are done, and for the first CU of a CTU row the previous copy is done. An outside CU that carries ``last_ctu`` also waits until the previous copy is done.
 
 After an outside take the intake's derived CTU values (column count, next column, wrap and last-row flag) take up to three cycles to settle. The intake raises ``ci_ready`` again only after they have settled and any carried CTU end has been requested, so the next CU is taken at the fifth edge after the outside take at the earliest.
 
 Descriptors outside the picture
 -------------------------------
 
-This section applies to the ECO revision only. Peppermint-AMV interface, CU descriptor, gives the outcome of a CU outside the picture at the ports and registers. The intake discards such a CU after its transfer, with no list build, no beats and no write to the field, line or CP stores.
+Peppermint-AMV interface, CU descriptor, gives the outcome of a CU outside the picture at the ports and registers. The intake discards such a CU after its transfer, with no list build, no beats and no write to the field, line or CP stores. The discard was added in release 1.3, and releases 1.0 to 1.2 required every CU to lie inside the picture (Peppermint-AMV interface, Revisions).
 
 Judgement
 ~~~~~~~~~
@@ -695,10 +695,10 @@ RTL freeze
 
 The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes no RTL; its synthesis measures 7,277 um2 of cells (49,945 cells), since the clock gates replace the enable multiplexers, on the same outline.
 
-ECO revision
-~~~~~~~~~~~~
+Functional ECO 1
+~~~~~~~~~~~~~~~~
 
-Release 1.3 is built as functional ECO 1 on the routed database of release 1.2 (commit ed74e9c). The released RTL and flow scripts are unchanged and still rebuild release 1.2. The RTL, reference model and testbench changes of the ECO revision are patches, which the build applies to a copy of the sources. The patched RTL is synthesized and compared with the released netlist register by register, and the fan-in cones of the changed registers are copied into the routed database. The block has no spare cells, so the ECO places the new cells in free sites near their loads and reroutes on every layer, base layers included (an all-layer ECO), with every existing cell held in place. New flops are scan flops on the nearest chain of their clock domain and join the clock tree at existing leaf nets. The ECO has its own sign-off configuration, with the limits of Physical targets unchanged.
+Release 2.0 is synthesized and laid out from RTL that contains the discard of CUs outside the picture. Release 1.3 had added that change as functional ECO 1 on the routed database of release 1.2 (commit ed74e9c), with the RTL of release 1.2 left as it was. The changed RTL was synthesized and compared with the netlist of release 1.2 register by register, and the fan-in cones of the changed registers were copied into the routed database. That layout had no spare cells, so the new cells were placed in free sites near their loads and their nets were routed on every layer, base layers included (an all-layer ECO), with every existing cell held in place. New flops were scan flops on the nearest chain of their clock domain and joined the clock tree at existing leaf nets. The ECO had its own sign-off configuration, with the limits of Physical targets unchanged.
 
 Timing budget
 ~~~~~~~~~~~~~
