@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $build/7_stitch.odb
+read_db $build/7_spares.odb
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]

@@ -11,7 +11,7 @@ OPENROAD = openroad -threads 6 -exit
 flow_stage = mkdir -p $(FLOW_DIR) && $(FLOW_ENV) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
   || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
-.PHONY: floorplan macros pins pdn scan place stitch detail flow-reports flow-image check-floorplan check-floorplan-bad
+.PHONY: floorplan macros pins pdn scan place stitch spares detail flow-reports flow-image check-floorplan check-floorplan-bad
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 macros: $(FLOW_DIR)/2_macros.odb
@@ -19,6 +19,7 @@ pins: $(FLOW_DIR)/3_pins.odb
 pdn: $(FLOW_DIR)/4_pdn.odb
 scan: $(FLOW_DIR)/5_scan.odb
 stitch: $(FLOW_DIR)/7_stitch.odb
+spares: $(FLOW_DIR)/7_spares.odb
 place: $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/figures.rpt
 flow-reports: $(FLOW_DIR)/figures.rpt
 flow-image: $(FLOW_DIR)/layout.png
@@ -44,7 +45,11 @@ $(FLOW_DIR)/6_place.odb: flow/place.tcl $(FLOW_DIR)/5_scan.odb $(FLOW_SDC)
 $(FLOW_DIR)/7_stitch.odb: flow/stitch.tcl $(FLOW_DIR)/6_place.odb
 	$(call flow_stage,stitch)
 
-$(FLOW_DIR)/8_detail.odb $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/8_detail.v &: flow/detail.tcl $(FLOW_DIR)/7_stitch.odb
+# spare cells for metal-only ECOs, fixed before any repair
+$(FLOW_DIR)/7_spares.odb $(FLOW_DIR)/spares.rpt &: flow/spares.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/7_stitch.odb
+	$(call flow_stage,spares)
+
+$(FLOW_DIR)/8_detail.odb $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/8_detail.v &: flow/detail.tcl $(FLOW_DIR)/7_spares.odb
 	$(call flow_stage,detail)
 
 $(FLOW_DIR)/figures.rpt: flow/reports.tcl $(FLOW_DIR)/8_detail.odb
@@ -132,10 +137,11 @@ CLOCK_CORNERS = slow typical fast
 CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(mode)_$(corner).rpt))
 CLOCK_PORTS = core_clk cfg_clk byp_clk
 
-# targets of the specification
-MAX_CLOCK_SLEW_PS = 60
-MAX_CORE_SKEW_PS = 80
-MAX_INSERTION = core_clk=350 cfg_clk=420
+# targets of the specification, with the clock and SRAM hold figures of release 2.0
+MAX_CLOCK_SLEW_PS = 58.8
+MAX_CORE_SKEW_PS = 67.3
+MAX_INSERTION = core_clk=307.4 cfg_clk=420
+MIN_SRAM_HOLD_PS = 8
 MAX_SLVT_SHARE = 0.25
 MAX_HOLD_BUFFER_SHARE = 0.10
 MAX_UTILIZATION = 0.70
@@ -195,6 +201,7 @@ signoff-scripts-bad:
 	$(call expect_failure,$(CHECK_CLOCK_TREE) tests/cases/clock_tree_bad.rpt,tests/cases/clock_tree_bad.expected)
 	$(call expect_failure,$(CHECK_CELLS) tests/cases/cells_bad.def,tests/cases/cells_bad.expected)
 	$(call expect_failure,$(CHECK_CLOCK_LAYERS) tests/cases/clock_layers_bad.def,tests/cases/clock_layers_bad.expected)
+	$(call expect_failure,python3 scripts/check_sram_hold.py tests/cases/sram_hold_bad.rpt --min-slack $(MIN_SRAM_HOLD_PS),tests/cases/sram_hold_bad.expected)
 	@echo "each check fails on its bad input as expected"
 
 # small picture of the routed block: SRAMs, placed logic and clock trunks

@@ -231,7 +231,7 @@ set removed 0
 while {1} {
   set idle {}
   foreach inst [$block getInsts] {
-    if {![is_repeater $inst] || [[$inst getMaster] isBlock]} {
+    if {![is_repeater $inst] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       continue
     }
     set net [output_net $inst]

@@ -97,6 +97,39 @@ set CORNER_ROLE slow
 set utilization_tolerance 0.005
 set placed_utilization_limit 0.70
 
+# spare cells for metal-only ECOs
+# The mix follows the functions of functional ECO 1 by count, with x1 twins of the
+# 2-input gates, since the xp cells are kept from every other step.
+set spare_mix {
+  AO32x1_ASAP7_75t_L 2
+  OA332x1_ASAP7_75t_L 1
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 1
+  NOR2x1_ASAP7_75t_L 1
+  INVx1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 2
+  BUFx4_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 1
+  TIEHIx1_ASAP7_75t_L 1
+  TIELOx1_ASAP7_75t_L 1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_reach 30
+set spare_pitch 24
+set spare_control_pitch 12
+set spare_area_share 0.015
+# control units: registers that name the unit, less its data buses
+set spare_control_units {
+  intake u_intake.* u_intake.in_data*
+  axi_registers u_axi_regs.* {}
+  core_status u_core_status.* {}
+  builder_control u_builder.* {u_builder.u_* u_builder.cu*}
+  writeback_control u_writeback.* {u_writeback.u_* u_writeback.slot_mv* u_writeback.slot_field*}
+}
+
 # clock tree
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7*}
 set clock_trunk_layers {M6 M7}

@@ -1,119 +1,0 @@
-{
-  "top": "amv",
-  "files": [
-    "build/eco/src/rtl/amv_pkg.sv",
-    "build/eco/src/rtl/amv_reset_sync.sv",
-    "build/eco/src/rtl/amv_clock_gate.sv",
-    "build/eco/src/rtl/amv_sram_256x128.sv",
-    "build/eco/src/rtl/amv_sram_256x64.sv",
-    "build/eco/src/rtl/amv_sram_256x32.sv",
-    "build/eco/src/rtl/amv_sram_64x256.sv",
-    "build/eco/src/rtl/amv_bypass.sv",
-    "build/eco/src/rtl/amv_axi_regs.sv",
-    "build/eco/src/rtl/amv_core_status.sv",
-    "build/eco/src/rtl/amv_intake.sv",
-    "build/eco/src/rtl/amv_fetch.sv",
-    "build/eco/src/rtl/amv_gradient.sv",
-    "build/eco/src/rtl/amv_inherit.sv",
-    "build/eco/src/rtl/amv_construct.sv",
-    "build/eco/src/rtl/amv_prune.sv",
-    "build/eco/src/rtl/amv_setup.sv",
-    "build/eco/src/rtl/amv_builder.sv",
-    "build/eco/src/rtl/amv_lane.sv",
-    "build/eco/src/rtl/amv_field.sv",
-    "build/eco/src/rtl/amv_row_copy.sv",
-    "build/eco/src/rtl/amv_writeback.sv",
-    "build/eco/src/rtl/amv.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 2.352,
-      "target_ns": 2.352
-    },
-    {
-      "port": "byp_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "byp_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "amv_tb",
-    "timescale": "1ns/1ps",
-    "inc": [],
-    "data": [],
-    "files": [
-      "model/amv_model_pkg.sv",
-      "tb/amv_tb_pkg.sv",
-      "tb/amv_scoreboard_pkg.sv",
-      "tb/amv_directed_pkg.sv",
-      "tb/amv_tb_if.sv",
-      "tb/amv_agents_pkg.sv",
-      "tb/amv_tests_pkg.sv",
-      "tb/amv_reset_watch.sv",
-      "tb/amv_axi_master.sv",
-      "tb/amv_intake_driver.sv",
-      "tb/amv_field_monitor.sv",
-      "tb/amv_bypass_checker.sv",
-      "tb/amv_tb.sv"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=workload8",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=directed",
-      "+test=axi",
-      "+test=resets",
-      "+test=bypass"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/amv_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64",
-    "fakeram7_256x32",
-    "fakeram7_64x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/amv_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_field_pairs_per_1000_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
