@@ -144,4 +144,4 @@ $(CHECK_DIR)/sram_hold.rpt: scripts/sram_hold.tcl $(FLOW_DIR)/final.odb $(VIEWS_
 	mkdir -p $(CHECK_DIR)
 	DESIGN=$(FLOW_DIR)/final.odb SPEF=$(VIEWS_DIR)/amv_fast.spef SDC=$(FUNC_SDC) REPORT=$@ $(PNR) scripts/sram_hold.tcl \
 	  > $(CHECK_DIR)/sram_hold.log 2>&1 || { tail -30 $(CHECK_DIR)/sram_hold.log; exit 1; }
-	grep -m1 "slack" $@
+	python3 scripts/check_sram_hold.py $@ --min-slack $(MIN_SRAM_HOLD_PS)

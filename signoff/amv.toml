@@ -95,11 +95,41 @@ what = "unread_input"
 names = ["ci_data[34]", "ci_data[35]", "ci_data[36]", "ci_data[37]", "ci_data[38]", "ci_data[39]", "ci_data[40]", "ci_data[41]", "ci_data[42]", "ci_data[43]", "ci_data[44]", "ci_data[45]", "ci_data[46]", "ci_data[47]"]
 reason = "bits 47:34 of the CU descriptor header are reserved and written as 0 (Peppermint-AMV interface, CU descriptor)"
 
-# area and power aims of release 1.1, on the workload and SRAM estimates of release 1.0
+# targets of release 2.0; the cell area counts the spare cells, and insertion delay,
+# clock slew at every tree pin, SRAM input hold and the area without spares are
+# the project checks of make signoff
 [[goal]]
-figure = "cell_area_um2"
-max = 10640
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0673
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 58.8
 
 [[goal]]
 figure = "power_mw"
 max = 75.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11031
+
+[[goal]]
+figure = "bench_field_pairs_per_1000_cycles"
+min = 4000
+
+[[goal]]
+figure = "bench_field_pairs_8x8_per_1000_cycles"
+min = 3953
+
+[[goal]]
+figure = "bench_candidate_latency_cycles"
+max = 18
