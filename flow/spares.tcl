@@ -168,18 +168,30 @@ proc add_cluster {kind px py} {
   return $name
 }
 
-# distance from a point to the farthest cell of the nearest cluster
-proc cluster_reach {px py} {
+# distance from a point to the farthest cell of a cluster, and the nearest cluster
+proc cluster_distance {cluster px py} {
+  lassign $cluster name kind cy cx0 cx1
+  return [expr {abs($py - $cy) + max(abs($px - $cx0), abs($px - $cx1))}]
+}
+proc nearest_cluster {px py} {
   global clusters
   set best ""
+  set best_distance ""
   foreach cluster $clusters {
-    lassign $cluster name kind cy cx0 cx1
-    set distance [expr {abs($py - $cy) + max(abs($px - $cx0), abs($px - $cx1))}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    set distance [cluster_distance $cluster $px $py]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
     }
   }
   return $best
+}
+proc cluster_reach {px py} {
+  set cluster [nearest_cluster $px $py]
+  if {$cluster eq ""} {
+    return ""
+  }
+  return [cluster_distance $cluster $px $py]
 }
 
 # base grid
@@ -251,7 +263,19 @@ foreach {unit include exclude} $spare_control_units {
   for {set py $y0} {$py <= $y1} {incr py $control_pitch} {
     set i [expr {$j % 2}]
     for {set px [expr {$x0 + $i * $control_pitch}]} {$px <= $x1} {incr px [expr {2 * $control_pitch}]} {
-      if {[cluster_reach $px $py] > $control_pitch} {
+      # the test is made where the cluster would land, and a point inside a macro is dropped
+      set place [nearest_place $px $py]
+      if {$place eq ""} {
+        continue
+      }
+      lassign $place index x
+      set lx [expr {$x + $cluster_width / 2}]
+      set ly [expr {[lindex [lindex $rows $index] 0] + $row_height / 2}]
+      if {abs($lx - $px) + abs($ly - $py) > $control_pitch / 2} {
+        continue
+      }
+      set reached [cluster_reach $lx $ly]
+      if {$reached eq "" || $reached > $control_pitch} {
         add_cluster control $px $py
       }
     }
@@ -263,22 +287,28 @@ foreach {unit include exclude} $spare_control_units {
 }
 
 # coverage
-# Points along every fourth row, a micron apart, must have a cluster within the reach less
-# a margin for cells wider than a point; a point outside it gets a cluster of its own.
+# Points every half micron along every row must have a cluster within the reach
+# less a margin for the sampling; a point outside it gets a cluster of its own.
+# The cluster that covered the last point is tried first.
 set margin [expr {round(1.0 * $units)}]
-set step [expr {round(1.0 * $units)}]
+set step [expr {round(0.5 * $units)}]
 set added 0
-set sampled 0
+set last ""
 foreach row [$block getRows] {
-  if {[incr sampled] % 4 != 1} {
-    continue
-  }
   set box [$row getBBox]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set px [$box xMin]} {$px <= [$box xMax]} {incr px $step} {
-    if {[cluster_reach $px $py] > $reach - $margin} {
+    if {$last ne ""} {
+      lassign $last name kind cy cx0 cx1
+      if {abs($py - $cy) + max(abs($px - $cx0), abs($px - $cx1)) <= $reach - $margin} {
+        continue
+      }
+    }
+    set last [nearest_cluster $px $py]
+    if {[cluster_distance $last $px $py] > $reach - $margin} {
       add_cluster coverage $px $py
       incr added
+      set last [lindex $clusters end]
     }
   }
 }
