@@ -67,6 +67,7 @@ $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion.png &: flow/image.tcl $(FLOW_DIR)/
 # floorplan and scan rules on the placed design
 check-floorplan: $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/floorplan.rpt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/8_detail.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt
+	$(CHECK_SPARES) $(FLOW_DIR)/8_detail.def
 
 # the same check on a small layout that breaks every rule must fail with each message
 check-floorplan-bad:
@@ -165,6 +166,7 @@ signoff-scripts:
 	$(MAKE) check-cells || status=1; \
 	$(MAKE) check-clock-layers || status=1; \
 	$(MAKE) check-floorplan-final || status=1; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) sram-hold || status=1; \
 	exit $$status
 

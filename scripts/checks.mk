@@ -135,3 +135,35 @@ x-checks-bad:
 	while read -r line; do grep -qF -- "$$line" $(X_SITES_BAD_DIR)/check.log || { echo "missing failure: $$line"; exit 1; }; done \
 	  < tests/cases/x_sites_bad.expected
 	@echo "the x-site check fails on the mutated RTL as expected"
+
+# spare cells for metal-only ECOs, against their plan in the settings
+SPARE_PLACED_DEF = $(FLOW_DIR)/8_detail.def
+# cell area without spares, a limit of release 2.0
+MAX_CELL_AREA_UM2 = 10868
+CHECK_SPARES = python3 scripts/check_spares.py $(CHECK_LEF) --settings $(FLOW_SETTINGS) --max-cell-area $(MAX_CELL_AREA_UM2) \
+  $(foreach port,$(CLOCK_PORTS),--clock $(port))
+
+.PHONY: check-spares check-spares-placed check-spares-bad spare-report
+
+# the routed design, with the spares of placement unchanged
+check-spares: $(FINAL_DEF) $(SPARE_PLACED_DEF)
+	$(CHECK_SPARES) $(FINAL_DEF) --placed $(SPARE_PLACED_DEF)
+
+check-spares-placed: $(SPARE_PLACED_DEF)
+	$(CHECK_SPARES) $(SPARE_PLACED_DEF)
+
+# The bad layout breaks each rule once. Its few cells are far below the block's
+# area limit, so it takes a bound of its own, under which the area rule fails too.
+check-spares-bad: MAX_CELL_AREA_UM2 = 0.4
+check-spares-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_SPARES) tests/cases/spares_bad.def --placed tests/cases/spares_bad_placed.def,tests/cases/spares_bad.expected)
+	@echo "the spare check fails on the bad layout as expected"
+
+# spare list of the hand-off, written only when the check passes
+spare-report: $(FINAL_DEF) $(SPARE_PLACED_DEF)
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/spares.txt
+	$(CHECK_SPARES) $(FINAL_DEF) --placed $(SPARE_PLACED_DEF) --report $(REPORT_DIR)/spares.txt.tmp \
+	  || { rm -f $(REPORT_DIR)/spares.txt.tmp; exit 1; }
+	mv $(REPORT_DIR)/spares.txt.tmp $(REPORT_DIR)/spares.txt

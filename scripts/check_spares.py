@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+import numpy
+
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+|tie)")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+REPEATER = re.compile(r"^(BUF|INV|HB)")
+TREE_CELL = re.compile(r"^(BUF|INV|ICG|HB)")
+ROTATED = {"W", "E", "FW", "FE"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_settings(path, names):
+    script = "source {%s}\nforeach name {%s} {puts \"$name [join [set $name] { }]\"}\n" % (path, " ".join(names))
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
+    if result.returncode != 0:
+        raise CheckError("settings %s cannot be read: %s" % (path, result.stderr.strip()))
+    settings = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        settings[words[0]] = words[1:]
+    for name in names:
+        if not settings.get(name):
+            raise CheckError("settings %s give no %s" % (path, name))
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = master = pin = None
+        definitions = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0] == "#":
+                    continue
+                if words[0] == "PROPERTYDEFINITIONS" or words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                    definitions = words[0] != "END"
+                elif definitions:
+                    continue
+                elif words[0] == "MACRO":
+                    name = words[1]
+                    master = {"class": "", "size": None, "pins": {}}
+                    masters[name] = master
+                elif master is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None and not master["class"]:
+                    master["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif words[0] == "SIZE":
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = {"direction": None, "use": "SIGNAL"}
+                    master["pins"][words[1]] = pin
+                elif pin is not None and words[0] in ("DIRECTION", "USE"):
+                    pin[words[0].lower()] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin is not None and master["pins"].get(words[1]) is pin:
+                        pin = None
+                    elif words[1] == name:
+                        master = None
+    for name, master in masters.items():
+        if master["size"] is None:
+            raise CheckError("LEF macro %s has no SIZE" % name)
+        signal = {pin: item for pin, item in master["pins"].items() if item["use"] not in ("POWER", "GROUND")}
+        master["inputs"] = sorted(pin for pin, item in signal.items() if item["direction"] == "INPUT")
+        master["outputs"] = sorted(pin for pin, item in signal.items() if item["direction"] == "OUTPUT")
+        master["sequential"] = "CLK" in signal and ("QN" in signal or "Q" in signal)
+    return masters
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    if not units:
+        raise CheckError("%s has no UNITS" % path)
+    design = {"scale": float(units.group(1)), "rows": [], "components": {}, "ports": {}, "nets": {}}
+    header = text[:text.find("\nCOMPONENTS ")]
+    for match in re.finditer(r"^\s*ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", header, re.M):
+        x, y, orient, count, _, step, _ = match.groups()
+        design["rows"].append((int(x), int(y), orient, int(count), int(step)))
+
+    def section(name):
+        start = re.compile(r"^%s\s+(\d+)\s*;" % name, re.M).search(text, max(0, text.find("\n%s " % name)))
+        if not start:
+            raise CheckError("%s has no %s section" % (path, name))
+        end = text.find("\nEND %s" % name, start.end())
+        if end < 0:
+            raise CheckError("%s: the %s section does not end" % (path, name))
+        return int(start.group(1)), text[start.end():end]
+
+    count, body = section("COMPONENTS")
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", body, re.M):
+        name, master, rest = match.groups()
+        # fill goes unread, since nothing here needs its place
+        place = None if master.startswith(("FILLER", "DECAP")) else PLACEMENT.search(rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else None,
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    if len(design["components"]) != count:
+        raise CheckError("%s: COMPONENTS gives %d, %d read" % (path, count, len(design["components"])))
+
+    count, body = section("PINS")
+    read = 0
+    for match in re.finditer(r"^\s*-\s+(\S+)([^;]*);", body, re.M):
+        name, rest = match.groups()
+        net = re.search(r"\+\s*NET\s+(\S+)", rest)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", rest)
+        design["ports"][name] = {"net": net.group(1) if net else name, "direction": direction.group(1) if direction else None}
+        read += 1
+    if read != count:
+        raise CheckError("%s: PINS gives %d, %d read" % (path, count, read))
+
+    # connections only: a net's head ends at its first property or at the semicolon
+    count, body = section("NETS")
+    for match in re.finditer(r"\n[ \t]*-\s+(\S+)([^;+]*)", body):
+        name, head = match.groups()
+        connections = CONNECTION.findall(head)
+        if CONNECTION.sub("", head).strip():
+            raise CheckError("%s: cannot read the pins of net %s" % (path, name))
+        design["nets"][name] = connections
+    if len(design["nets"]) != count:
+        raise CheckError("%s: NETS gives %d, %d read" % (path, count, len(design["nets"])))
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--max-cell-area", type=float, required=True, help="um2 of cells without spares")
+    parser.add_argument("--clock", action="append", default=[], help="clock port whose tree no spare may touch")
+    parser.add_argument("--placed", help="placed DEF whose spares the design must keep")
+    parser.add_argument("--report", help="spare cell list for the hand-off")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings, ["spare_mix", "spare_tie_master", "spare_reach", "spare_area_share"])
+    words = settings["spare_mix"]
+    if len(words) % 2:
+        raise CheckError("spare_mix is not a list of masters and counts")
+    slots = []
+    for index in range(0, len(words), 2):
+        slots += [words[index]] * int(words[index + 1])
+    types = sorted(set(slots), key=slots.index)
+    tie_master = settings["spare_tie_master"][0]
+    reach_limit = float(settings["spare_reach"][0])
+    share_limit = float(settings["spare_area_share"][0])
+
+    masters = read_lef(args.lef)
+    for master in slots + [tie_master]:
+        if master not in masters:
+            raise CheckError("no LEF for spare master %s" % master)
+    design = read_def(args.def_file)
+    scale = design["scale"]
+    components = design["components"]
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        print("FAIL " + message)
+
+    def size(name):
+        width, height = masters[components[name]["master"]]["size"]
+        return (height, width) if components[name]["orient"] in ROTATED else (width, height)
+
+    def um(point):
+        return "(%.3f %.3f)" % (point[0] / scale, point[1] / scale)
+
+    # kinds of component
+    clusters = defaultdict(dict)
+    spares = set()
+    logic = []
+    cell_area = spare_area = 0.0
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError("no LEF for %s (%s)" % (component["master"], name))
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            continue
+        physical = component["master"].startswith(("FILLER", "DECAP", "TAPCELL")) \
+            or master["class"] in ("CORE SPACER", "CORE WELLTAP") or master["class"].startswith("ENDCAP")
+        match = SPARE_NAME.fullmatch(name)
+        if match and not physical:
+            if len(match.group(1)) != 3:
+                fail("spare %s does not carry a three-digit cluster number" % name)
+            clusters[int(match.group(1))][match.group(2)] = name
+            spares.add(name)
+            spare_area += area
+        elif not physical:
+            logic.append(name)
+        # cell area as the cell check counts it: fill and decaps out, taps apart
+        if not component["master"].startswith(("FILLER", "DECAP", "TAPCELL")) and master["class"] != "CORE WELLTAP":
+            cell_area += area
+
+    # connectivity
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and inst not in components:
+                raise CheckError("net %s names an unknown instance %s" % (net, inst))
+            pin_net[(inst, pin)] = net
+
+    def is_output(inst, pin):
+        if inst == "PIN":
+            port = design["ports"].get(pin)
+            if port is None:
+                raise CheckError("a net names an unknown port %s" % pin)
+            return port["direction"] == "INPUT"
+        return pin in masters[components[inst]["master"]]["outputs"]
+
+    def driver(net):
+        for inst, pin in design["nets"].get(net, []):
+            if is_output(inst, pin):
+                return inst, pin
+        return None
+
+    def through_repeaters(net):
+        for _ in range(16):
+            source = driver(net)
+            if source is None or source[0] == "PIN" or not REPEATER.match(components[source[0]]["master"]):
+                return source
+            net = pin_net.get((source[0], "A"))
+        return None
+
+    def loads_through_repeaters(net):
+        found = []
+        pending = [net]
+        for _ in range(16):
+            following = []
+            for item in pending:
+                for inst, pin in design["nets"].get(item, []):
+                    if is_output(inst, pin):
+                        continue
+                    if inst != "PIN" and pin == "A" and REPEATER.match(components[inst]["master"]):
+                        for output in masters[components[inst]["master"]]["outputs"]:
+                            if (inst, output) in pin_net:
+                                following.append(pin_net[(inst, output)])
+                    else:
+                        found.append((inst, pin))
+            pending = following
+            if not pending:
+                break
+        return found
+
+    def on_chain(net):
+        source = through_repeaters(net)
+        return source is not None and (source[0] == "PIN" or masters[components[source[0]]["master"]]["sequential"])
+
+    # clock tree nets, from each clock port through buffers, inverters and gates
+    clock_nets = set()
+    pending = []
+    for port in args.clock:
+        if port not in design["ports"]:
+            raise CheckError("%s has no clock port %s" % (args.def_file, port))
+        pending.append(design["ports"][port]["net"])
+    while pending:
+        net = pending.pop()
+        if net in clock_nets:
+            continue
+        clock_nets.add(net)
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN" or pin not in ("A", "CLK") or inst in spares:
+                continue
+            master = components[inst]["master"]
+            if TREE_CELL.match(master):
+                pending += [pin_net[(inst, output)] for output in masters[master]["outputs"] if (inst, output) in pin_net]
+
+    # clusters: names, masters and counts
+    numbers = sorted(clusters)
+    missing_numbers = sorted(set(range(len(numbers))) - set(numbers))
+    if missing_numbers:
+        fail("clusters are not numbered from 000 without gaps: %s missing" % " ".join("%03d" % n for n in missing_numbers[:5]))
+    for number in numbers:
+        cells = clusters[number]
+        label = "%03d" % number
+        tie = cells.get("tie")
+        if tie is None:
+            fail("cluster %s has no tie cell spare_%s_tie" % (label, label))
+        elif components[tie]["master"] != tie_master:
+            fail("tie cell %s is %s, not %s" % (tie, components[tie]["master"], tie_master))
+        counts = defaultdict(int)
+        for slot, name in cells.items():
+            if slot != "tie":
+                counts[components[name]["master"]] += 1
+        for master in types:
+            if counts[master] != slots.count(master):
+                fail("cluster %s holds %d %s, the mix gives %d" % (label, counts[master], master, slots.count(master)))
+        for master in sorted(set(counts) - set(types)):
+            fail("cluster %s holds %d %s, which is not in the mix" % (label, counts[master], master))
+        if all(counts[master] == slots.count(master) for master in counts):
+            for slot, name in sorted(cells.items()):
+                if slot == "tie":
+                    continue
+                index = int(slot)
+                if index >= len(slots):
+                    fail("spare %s is beyond the %d cells of the mix" % (name, len(slots)))
+                elif components[name]["master"] != slots[index]:
+                    fail("spare %s is %s, cell %d of the mix is %s" % (name, components[name]["master"], index, slots[index]))
+
+        # fixed and abutted in one row
+        members = sorted(cells.values(), key=lambda name: components[name]["at"] or (0, 0))
+        for name in members:
+            if components[name]["status"] != "FIXED":
+                fail("spare %s is %s, not FIXED" % (name, components[name]["status"] or "not placed"))
+        if any(components[name]["at"] is None for name in members):
+            continue
+        first = components[members[0]]
+        end = components[members[-1]]["at"][0] + round(size(members[-1])[0] * scale)
+        rows = [row for row in design["rows"] if row[1] == first["at"][1] and row[0] <= first["at"][0] and end <= row[0] + row[3] * row[4]]
+        abutted = bool(rows) and (first["at"][0] - rows[0][0]) % rows[0][4] == 0
+        abutted = abutted and all(components[name]["orient"] == rows[0][2] for name in members)
+        for before, after in zip(members, members[1:]):
+            if components[after]["at"] != (components[before]["at"][0] + round(size(before)[0] * scale), first["at"][1]):
+                abutted = False
+        if not abutted:
+            fail("cluster %s does not stand abutted in one row from %s at %s" % (label, members[0], um(first["at"])))
+
+    # ties
+    owner = {}
+    for number, cells in clusters.items():
+        for name in cells.values():
+            owner[name] = number
+    tie_nets = {"spare_%03d_tie_lo" % number: number for number in numbers}
+    for net, number in sorted(tie_nets.items()):
+        cells = clusters[number]
+        if net not in design["nets"]:
+            fail("cluster %03d has no tie net %s" % (number, net))
+            continue
+        tie = cells.get("tie")
+        if tie is not None and pin_net.get((tie, masters[tie_master]["outputs"][0])) != net:
+            fail("tie cell %s does not drive %s" % (tie, net))
+        for inst, pin in design["nets"][net]:
+            if inst in spares and not is_output(inst, pin):
+                continue
+            if inst == tie:
+                continue
+            if inst not in spares:
+                fail("tie net %s also holds %s/%s" % (net, inst, pin))
+
+    # spare pins: inputs on the own tie net, outputs unloaded
+    spare_flops = 0
+    for name in sorted(spares):
+        number = owner[name]
+        own = "spare_%03d_tie_lo" % number
+        master = masters[components[name]["master"]]
+        flop = master["sequential"]
+        spare_flops += flop and not name.endswith("_tie")
+        for pin in master["inputs"]:
+            net = pin_net.get((name, pin))
+            if net == own:
+                continue
+            if net is None:
+                fail("spare %s pin %s is on no net, not on %s" % (name, pin, own))
+            elif net in clock_nets:
+                if flop and pin == "CLK":
+                    fail("spare flop %s is clocked from clock net %s" % (name, net))
+                else:
+                    fail("spare %s pin %s is on clock net %s" % (name, pin, net))
+            elif flop and pin == "SI" and on_chain(net):
+                fail("spare flop %s is on a scan chain: its SI is driven by %s" % (name, "/".join(through_repeaters(net))))
+            elif net in tie_nets:
+                fail("spare %s pin %s is on %s, the tie net of cluster %03d" % (name, pin, net, tie_nets[net]))
+            else:
+                fail("spare %s pin %s is on net %s, not on %s" % (name, pin, net, own))
+        for pin in master["outputs"]:
+            net = pin_net.get((name, pin))
+            if net is None or (name.endswith("_tie") and net == own):
+                continue
+            others = [connection for connection in design["nets"][net] if connection != (name, pin)]
+            if not others:
+                continue
+            fail("spare output %s/%s is loaded: net %s holds %s" % (name, pin, net, " ".join("/".join(c) for c in others[:3])))
+            if flop:
+                chained = [(inst, term) for inst, term in loads_through_repeaters(net)
+                           if (inst == "PIN" and term.startswith("scan_out")) or (inst != "PIN" and term == "SI")]
+                if chained:
+                    fail("spare flop %s is on a scan chain: its %s reaches %s" % (name, pin, "/".join(chained[0])))
+
+    # reach, centre to centre, of one cluster for every type at once
+    unplaced = [name for name in logic if components[name]["at"] is None]
+    for name in unplaced[:10]:
+        fail("cell %s is not placed" % name)
+    if len(unplaced) > 10:
+        fail("%d more cells are not placed" % (len(unplaced) - 10))
+    placed = [name for name in logic if components[name]["at"] is not None]
+    worst = None
+    if not numbers:
+        fail("the design holds no spare clusters")
+    elif placed:
+        depth = max(slots.count(master) for master in types)
+        # spots of each cluster and type, at infinity where a cluster lacks one
+        spots_x = numpy.full((len(numbers), len(types), depth), numpy.inf)
+        spots_y = numpy.full((len(numbers), len(types), depth), numpy.inf)
+        for row, number in enumerate(numbers):
+            filled = defaultdict(int)
+            for slot, name in clusters[number].items():
+                master = components[name]["master"]
+                if slot == "tie" or master not in types or components[name]["at"] is None:
+                    continue
+                column = types.index(master)
+                if filled[column] < depth:
+                    width, height = size(name)
+                    spots_x[row, column, filled[column]] = components[name]["at"][0] / scale + width / 2
+                    spots_y[row, column, filled[column]] = components[name]["at"][1] / scale + height / 2
+                    filled[column] += 1
+        centre_x = numpy.empty(len(placed))
+        centre_y = numpy.empty(len(placed))
+        for index, name in enumerate(placed):
+            width, height = size(name)
+            centre_x[index] = components[name]["at"][0] / scale + width / 2
+            centre_y[index] = components[name]["at"][1] / scale + height / 2
+        reach = numpy.empty(len(placed))
+        nearest = numpy.empty(len(placed), dtype=int)
+        chunk = max(1, 2000000 // spots_x.size)
+        for start in range(0, len(placed), chunk):
+            x = centre_x[start:start + chunk, None, None]
+            y = centre_y[start:start + chunk, None, None]
+            nearest_spot = numpy.abs(x - spots_x[None, :, :, 0]) + numpy.abs(y - spots_y[None, :, :, 0])
+            for copy in range(1, depth):
+                distance = numpy.abs(x - spots_x[None, :, :, copy]) + numpy.abs(y - spots_y[None, :, :, copy])
+                numpy.minimum(nearest_spot, distance, out=nearest_spot)
+            farthest_type = nearest_spot.max(axis=2)
+            nearest[start:start + chunk] = farthest_type.argmin(axis=1)
+            reach[start:start + chunk] = farthest_type.min(axis=1)
+        order = numpy.argsort(-reach, kind="stable")
+        over = [index for index in order if reach[index] > reach_limit + 1e-6]
+        for index in over[:10]:
+            if numpy.isinf(reach[index]):
+                fail("cell %s at %s has no complete cluster" % (placed[index], um(components[placed[index]]["at"])))
+            else:
+                fail("cell %s at %s has every spare type within %.1f um (cluster %03d), over %g um" % (
+                    placed[index], um(components[placed[index]]["at"]), reach[index], numbers[nearest[index]], reach_limit))
+        if len(over) > 10:
+            fail("%d more cells are out of reach" % (len(over) - 10))
+        worst = (reach[order[0]], placed[order[0]], numbers[nearest[order[0]]])
+
+    # area
+    without = cell_area - spare_area
+    share = spare_area / cell_area if cell_area else 0.0
+    if share > share_limit:
+        fail("spares take %.2f%% of the cell area (%.1f of %.1f um2), over %.1f%%" % (
+            100 * share, spare_area, cell_area, 100 * share_limit))
+    if without > args.max_cell_area:
+        fail("cell area without spares %.1f um2 is over %g um2" % (without, args.max_cell_area))
+
+    # unchanged from placement
+    if args.placed:
+        before = read_def(args.placed)
+        if before["scale"] != scale:
+            raise CheckError("%s and %s differ in units" % (args.placed, args.def_file))
+        earlier = {name: item for name, item in before["components"].items()
+                   if SPARE_NAME.fullmatch(name) and not item["master"].startswith(("FILLER", "DECAP", "TAPCELL"))}
+        for name in sorted(set(earlier) - spares):
+            fail("spare %s of the placed design is gone" % name)
+        for name in sorted(spares - set(earlier)):
+            fail("spare %s is not in the placed design" % name)
+        for name in sorted(spares & set(earlier)):
+            old, new = earlier[name], components[name]
+            if old["master"] != new["master"]:
+                fail("spare %s is %s, placed as %s" % (name, new["master"], old["master"]))
+            if (old["at"], old["orient"]) != (new["at"], new["orient"]):
+                fail("spare %s moved from %s %s to %s %s" % (
+                    name, um(old["at"]) if old["at"] else "nowhere", old["orient"], um(new["at"]) if new["at"] else "nowhere", new["orient"]))
+            if old["status"] != new["status"]:
+                fail("spare %s is %s, placed as %s" % (name, new["status"], old["status"]))
+        for net in sorted(tie_nets):
+            old = set(before["nets"].get(net, []))
+            new = set(design["nets"].get(net, []))
+            if old != new:
+                added = " ".join("+%s/%s" % pin for pin in sorted(new - old)[:3])
+                removed = " ".join("-%s/%s" % pin for pin in sorted(old - new)[:3])
+                fail("tie net %s differs from the placed design: %s" % (net, " ".join(filter(None, [added, removed]))))
+
+    # summary and hand-off list
+    print("clusters %d" % len(numbers))
+    print("spares %d (%d tie cells, %d spare flops)" % (len(spares), sum(1 for name in spares if name.endswith("_tie")), spare_flops))
+    print("spare_area_um2 %.1f" % spare_area)
+    print("spare_share %.4f (limit %g)" % (share, share_limit))
+    print("cell_area_without_spares_um2 %.1f (limit %g)" % (without, args.max_cell_area))
+    if worst is not None:
+        print("worst_reach_um %.1f at %s, cluster %03d (limit %g)" % (worst[0], worst[1], worst[2], reach_limit))
+    if args.placed:
+        print("spares compared with %s" % args.placed)
+    if args.report:
+        def slot_order(name):
+            match = SPARE_NAME.fullmatch(name)
+            return int(match.group(1)), -1 if match.group(2) == "tie" else int(match.group(2))
+
+        with open(args.report, "w") as handle:
+            handle.write("%-16s %-22s %9s %9s %-6s %s\n" % ("instance", "master", "x_um", "y_um", "orient", "tie_net"))
+            for name in sorted(spares, key=slot_order):
+                component = components[name]
+                at = component["at"] or (0, 0)
+                handle.write("%-16s %-22s %9.3f %9.3f %-6s %s\n" % (
+                    name, component["master"], at[0] / scale, at[1] / scale, component["orient"],
+                    "spare_%03d_tie_lo" % owner[name]))
+    if failures:
+        print("spare check: %d failures" % len(failures))
+        return 1
+    print("spare check: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print("spare check cannot run: %s" % error)
+        sys.exit(2)
