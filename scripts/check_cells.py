@@ -12,6 +12,7 @@ parser.add_argument("--max-slvt-share", type=float, required=True)
 parser.add_argument("--max-hold-share", type=float, required=True)
 parser.add_argument("--max-utilization", type=float, required=True)
 parser.add_argument("--hold-pattern", required=True, help="regular expression for the names of hold buffers")
+parser.add_argument("--spare-pattern", default=r"^spare_\d{3}_(\d+|tie)$", help="regular expression for the names of spare cells")
 parser.add_argument("--summary")
 args = parser.parse_args()
 
@@ -34,8 +35,9 @@ if not design.components:
     fail("the DEF has no components")
 
 hold = re.compile(args.hold_pattern)
-cells = slvt = 0
-cell_area = hold_area = tap_area = macro_area = 0.0
+spare = re.compile(args.spare_pattern)
+cells = slvt = spares = 0
+cell_area = hold_area = tap_area = macro_area = spare_area = 0.0
 hold_count = 0
 for name, master in design.components.items():
     macro = macros.get(master)
@@ -51,6 +53,12 @@ for name, master in design.components.items():
     else:
         cells += 1
         cell_area += area
+        # Spares are LVT and no hold buffers, so they stay out of both shares,
+        # which they would only dilute.
+        if spare.search(name):
+            spares += 1
+            spare_area += area
+            continue
         if master.endswith("_SL"):
             slvt += 1
         if hold.search(name):
@@ -64,13 +72,15 @@ row_height = min((macro.height for macro in macros.values() if macro.kind == "CO
 core_y1 = max(row[1] for row in design.rows) + row_height if design.rows else 0.0
 core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
 
-if cells and core_area > 0:
-    slvt_share = slvt / cells
-    hold_share = hold_area / cell_area
+if cells > spares and core_area > 0:
+    slvt_share = slvt / (cells - spares)
+    hold_share = hold_area / (cell_area - spare_area)
     utilization = (cell_area + tap_area + macro_area) / core_area
     lines = [
         "cells %d" % cells,
         "cell_area_um2 %.1f" % cell_area,
+        "spare_cells %d" % spares,
+        "spare_area_um2 %.1f" % spare_area,
         "slvt_cells %d" % slvt,
         "slvt_share %.4f" % slvt_share,
         "hold_buffers %d" % hold_count,
@@ -82,7 +92,7 @@ if cells and core_area > 0:
     for line in lines:
         print(line)
     if slvt_share > args.max_slvt_share:
-        fail("SLVT cells are %.1f%% of %d cells, over %.0f%%" % (100 * slvt_share, cells, 100 * args.max_slvt_share))
+        fail("SLVT cells are %.1f%% of %d cells, over %.0f%%" % (100 * slvt_share, cells - spares, 100 * args.max_slvt_share))
     if hold_share > args.max_hold_share:
         fail("hold buffers take %.1f%% of cell area (%d cells, %.1f um2), over %.0f%%" % (
             100 * hold_share, hold_count, hold_area, 100 * args.max_hold_share))
@@ -91,6 +101,8 @@ if cells and core_area > 0:
     if args.summary:
         with open(args.summary, "w") as handle:
             handle.write("\n".join(lines + ["FAIL " + message for message in failures]) + "\n")
+else:
+    fail("the DEF has no cells besides spares, or no core")
 if failures:
     print("cell check: %d failures" % len(failures))
     sys.exit(1)

@@ -147,7 +147,7 @@ def main():
         "tech_lef", "cell_lefs", "platform_dir", "macro_masters", "utilization", "aspect", "core_margin",
         "core_rows", "core_sites",
         "signal_layers", "supply_layers", "macro_sides", "macro_halo", "pin_sides", "scan_chains",
-        "sync_flops", "utilization_tolerance", "placed_utilization_limit"])
+        "sync_flops", "utilization_tolerance", "placed_utilization_limit", "spare_mix"])
     lefs = [settings["tech_lef"][0]] + settings["cell_lefs"]
     lefs += ["%s/lef/%s.lef" % (settings["platform_dir"][0], m) for m in settings["macro_masters"]]
     masters, layer_order = read_lef(lefs)
@@ -444,6 +444,11 @@ def main():
     def is_sync(inst):
         return any(fnmatch.fnmatchcase(inst.replace("\\", ""), pattern) for pattern in settings["sync_flops"])
 
+    spare_masters = set(settings["spare_mix"][0::2])
+
+    def is_spare(inst):
+        return design["components"][inst]["master"] in spare_masters and re.fullmatch(r"spare_\d{3}_\d+", inst) is not None
+
     def is_buffer(inst):
         pins = masters[design["components"][inst]["master"]]["pins"]
         return {p for p, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")} == {"A", "Y"}
@@ -511,9 +516,15 @@ def main():
     if chains != int(settings["scan_chains"][0]):
         fail("%d scan chains, not %s" % (chains, settings["scan_chains"][0]))
     flops = 0
+    spare_flops = 0
     for name, comp in design["components"].items():
         pins = masters[comp["master"]]["pins"]
         if "CLK" not in pins or "D" not in pins:
+            continue
+        if is_spare(name):
+            spare_flops += 1
+            if name in on_chain:
+                fail("spare flop %s is on chain %d" % (name, on_chain[name]))
             continue
         flops += 1
         if name in on_chain:
@@ -523,7 +534,7 @@ def main():
                 fail("synchronizer flop %s is a scan flop" % name)
             continue
         fail("flop %s is on no scan chain" % name)
-    print("%d flops, %d on chains" % (flops, len(on_chain)))
+    print("%d flops, %d on chains, %d spare flops" % (flops, len(on_chain), spare_flops))
 
     if failures:
         print("floorplan check: %d failures" % len(failures))

@@ -48,10 +48,12 @@ if sorted(chains) != list(range(args.count)):
 if failures:
     stop()
 
-# every scan flop in some chain
+# every scan flop in some chain; spare flops for metal-only ECOs are tied off and on none
 if args.netlist and args.clock == "all":
     with open(args.netlist) as handle:
-        flops = len(re.findall(r"^\s*SDF\w+\s", handle.read(), re.M))
+        instances = re.findall(r"^\s*SDF\w+\s+(\S+)", handle.read(), re.M)
+    spares = sum(1 for name in instances if re.fullmatch(r"spare_\d{3}_\d+", name))
+    flops = len(instances) - spares
     listed = sum(chain["length"] for chain in chains.values())
     if flops != listed:
         fail(f"the netlist holds {flops} scan flops, the chains {listed}")
@@ -138,7 +140,7 @@ lines += [f"{index:>5} {clock:8} {length:>8} {delay:>8} {polarity:8} {result}"
           for index, clock, length, delay, polarity, result in rows]
 lines.append(f"{cycles} shift cycles, clocks running: {args.clock}")
 if args.netlist and args.clock == "all":
-    lines.append(f"{flops} scan flops in the netlist")
+    lines.append(f"{flops} scan flops in the netlist, {spares} spare flops left out")
 print("\n".join(lines))
 if args.summary:
     with open(args.summary, "w") as handle:

@@ -2,7 +2,7 @@
 // has one flop more than its report line, chain 6 ends in an inverter, scan_out[9]
 // is driven from the end of chain 10, the clock gate of chain 12 has its test
 // enable tied low, the last flop of chain 15 is on core_clk, and one scan flop is
-// in no chain.
+// in no chain. A tied-off spare flop is left out of the count.
 module amv (core_clk, cfg_clk, byp_clk, core_rst_n, cfg_rst_n, byp_rst_n, ci_valid, ci_ready, ci_data,
   fo_valid, fo_ready, fo_data, byp_in_valid, byp_in_data, byp_out_valid, byp_out_data,
   axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb,
@@ -94,6 +94,7 @@ module amv (core_clk, cfg_clk, byp_clk, core_rst_n, cfg_rst_n, byp_rst_n, ci_val
  SDFHx1_ASAP7_75t_L c15_0 (.CLK(byp_clk), .D(low), .SE(scan_en), .SI(scan_in[15]), .QN(n15_0));
  SDFHx1_ASAP7_75t_L c15_1 (.CLK(core_gated), .D(low), .SE(scan_en), .SI(n15_0), .QN(n15_1));
  SDFHx1_ASAP7_75t_L unchained (.CLK(core_gated), .D(low), .SE(scan_en), .SI(low), .QN(spare));
+ SDFHx1_ASAP7_75t_L spare_000_14 (.CLK(low), .D(low), .SE(low), .SI(low), .QN());
 
  BUFx2_ASAP7_75t_L out0 (.A(n0_1), .Y(scan_out[0]));
  BUFx2_ASAP7_75t_L out1 (.A(n1_2), .Y(scan_out[1]));
