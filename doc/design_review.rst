@@ -181,7 +181,7 @@ For release 1.1 the tree builder may copy a clock gate so that each copy drives 
 Functional ECO 1: descriptors outside the picture
 -------------------------------------------------
 
-Release 1.3 changes the function: a CU descriptor outside the picture is taken and discarded, sets ``ERROR.outside``, and ``ID`` reads 0x414D5602 (Peppermint-AMV interface, Descriptors outside the picture). The plan of the change was reviewed before its RTL was written, from the requirements, the interface of release 1.2 and the plan alone. The decisions below are in the specification and the interface. The runs named are those of the patched testbench (``eco/tb.patch``) in the sign-off of the ECO configuration.
+Release 1.3 changes the function: a CU descriptor outside the picture is taken and discarded, sets ``ERROR.outside``, and ``ID`` reads 0x414D5602 (Peppermint-AMV interface, Descriptors outside the picture). The plan of the change was reviewed before its RTL was written, from the requirements, the interface of release 1.2 and the plan alone. The decisions below are in the specification and the interface. The runs named are those that the change added to the testbench. They first ran in the sign-off of the ECO configuration of release 1.3 and are now in the bench list.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ Release 1.3 changes the function: a CU descriptor outside the picture is taken a
      - The figures of release 1.2 are tighter than the specification's targets, so the ECO could fail on a bar that the specification does not set, and the frozen clock tree must admit new registers at existing leaf nets.
      - minor
      - Accepted. The ECO's configuration includes the locked limits unchanged and holds the figures of release 1.2 as its own goals, as this job asks. The frozen table lists the new registers under ``except``.
-     - sign-off of ``signoff/amv_eco1.toml`` (``frozen``, ``goals``)
+     - sign-off of the ECO configuration of release 1.3, run ``r12`` (``frozen``, ``goals``)
 
 Margins watched
 ---------------

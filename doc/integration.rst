@@ -460,7 +460,7 @@ Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revision
 - ``ERROR`` has bit 2, ``outside``, RW1C like the other bits. Software that clears ``ERROR`` by writing back what it read clears the new bit with the others; software that writes 0x3 leaves it set.
 - ``ID`` reads 0x414D5602, so software can tell the revisions apart.
 - A picture during which ``ERROR.outside`` was set must be treated as corrupt: later CUs of that picture can read, as neighbours, store entries that the outside CU left as they were (Peppermint-AMV specification, Descriptors outside the picture).
-- The views of the ECO revision (GDS, LEF, Liberty of each corner, netlist, SPEF and the two SDCs) come from ``make eco-handoff`` into build/eco/views. The SDCs carry the clock-arrival offsets measured on the ECO's routed database, whose name and SHA-256 stand on their first line, and the Liberty views the ECO's port timing. The views of release 1.2 must not be mixed with those of release 1.3.
+- The views of the ECO revision (GDS, LEF, Liberty of each corner, netlist, SPEF and the two SDCs) were written from its routed database by the hand-off rules of its commit, 5e4e4bd (the README, Building a release). The SDCs carry the clock-arrival offsets measured on the ECO's routed database, whose name and SHA-256 stand on their first line, and the Liberty views the ECO's port timing. The views of release 1.2 must not be mixed with those of release 1.3.
 
 Status
 ------

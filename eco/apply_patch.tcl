@@ -1,6 +1,6 @@
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings.tcl
-set eco1_rounds 6
+set patch_rounds 6
 set build $::env(ECO_BUILD)
 file mkdir $build
 
@@ -121,7 +121,7 @@ proc restore_base_places {{check 0}} {
       incr count
     }
   }
-  puts "eco1: $count cells of the release put back in place"
+  puts "patch: $count cells of the release put back in place"
 }
 set base_nets [dict create]
 foreach net [$block getNets] {
@@ -221,7 +221,7 @@ foreach line $edits {
     }
   }
 }
-puts "eco1: [llength $added_cells] gates and [llength $added_registers] registers added"
+puts "patch: [llength $added_cells] gates and [llength $added_registers] registers added"
 
 # gates that drive nothing any more, and the repeaters before them
 set removed_cells {}
@@ -274,7 +274,7 @@ while {[llength $candidates] > 0} {
   }
   set candidates $next
 }
-puts "eco1: [llength $removed_cells] gates left without loads removed"
+puts "patch: [llength $removed_cells] gates left without loads removed"
 
 # first places: the mean of the placed cells that a new cell drives or is driven by,
 # repeated so that cells fed only by new cells follow their drivers
@@ -369,7 +369,7 @@ dict for {name choices} $clock_choices {
   if {[lsearch -exact $added_registers $name] >= 0} {
     $inst setLocation {*}[[lindex $best 2] getLocation]
   }
-  puts "eco1: $name clocked from [[lindex $best 0] getName] beside [[lindex $best 2] getName]"
+  puts "patch: $name clocked from [[lindex $best 0] getName] beside [[lindex $best 2] getName]"
 }
 foreach name $added_registers {
   set inst [$block findInst $name]
@@ -469,7 +469,7 @@ foreach name $added_registers {
   }
   [$next findITerm SI] connect $output
   lappend scan_flops $inst
-  puts "eco1: $name joins the $domain chain ahead of [$next getName]"
+  puts "patch: $name joins the $domain chain ahead of [$next getName]"
 }
 
 # chains as they now run, from each scan_in through the repeaters on the scan paths
@@ -514,7 +514,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 close $report
 
-write_db $build/eco1_placed.odb
+write_db $build/patch_placed.odb
 
 # wires of nets whose pins changed or moved are routed again, and new nets routed
 set after [net_shapes]
@@ -528,11 +528,11 @@ dict for {name pins} $after {
     lappend touched $name
   }
 }
-puts "eco1: [llength $touched] nets to route"
+puts "patch: [llength $touched] nets to route"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/eco1_drc.rpt -verbose 1
-if {[file size $build/eco1_drc.rpt] > 0} {
-  error "the new wiring has violations, see $build/eco1_drc.rpt"
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/patch_drc.rpt -verbose 1
+if {[file size $build/patch_drc.rpt] > 0} {
+  error "the new wiring has violations, see $build/patch_drc.rpt"
 }
 filler_placement $filler_cells
 global_connect
@@ -540,12 +540,12 @@ global_connect
 # extracted wires reach the timer through a SPEF file, as in the release's rounds
 proc extract {} {
   global build flow_dir
-  write_def $build/eco1_extract.def
-  set ::env(DEF) $build/eco1_extract.def
-  set ::env(SPEF) $build/eco1.spef
-  exec openroad -threads 6 -exit $flow_dir/extract.tcl > $build/eco1_extract.log 2>@1
-  file delete $build/eco1_extract.def
-  read_spef $build/eco1.spef
+  write_def $build/patch_extract.def
+  set ::env(DEF) $build/patch_extract.def
+  set ::env(SPEF) $build/patch.spef
+  exec openroad -threads 6 -exit $flow_dir/extract.tcl > $build/patch_extract.log 2>@1
+  file delete $build/patch_extract.def
+  read_spef $build/patch.spef
 }
 
 proc violations {} {
@@ -555,7 +555,7 @@ proc violations {} {
   unset_case_analysis [get_ports scan_en]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
-  puts [format "eco1: setup %.1f ps, hold %.1f ps, slew and load misses %d" $setup $hold $limits]
+  puts [format "patch: setup %.1f ps, hold %.1f ps, slew and load misses %d" $setup $hold $limits]
   return [expr {$setup < $setup_margin || $hold < $eco_hold_floor || $limits > 0}]
 }
 
@@ -575,7 +575,7 @@ report_worst_slack -min
 # repair of the new paths only: the release's cells and untouched nets stay as they are
 # the new paths are repaired to the release's setup margin, since routing the
 # touched nets again moves their slack by up to 20 ps
-for {set round 1} {$round <= $eco1_rounds} {incr round} {
+for {set round 1} {$round <= $patch_rounds} {incr round} {
   if {![violations]} {
     break
   }
@@ -625,9 +625,9 @@ for {set round 1} {$round <= $eco1_rounds} {incr round} {
       incr count
     }
   }
-  puts "eco1: repair round $round touched $count nets"
+  puts "patch: repair round $round touched $count nets"
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/eco1_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/patch_drc.rpt -verbose 1
   filler_placement $filler_cells
   global_connect
   extract
@@ -655,7 +655,7 @@ dict for {name status} $base_cells {
     lappend removed_now $name
   }
 }
-set handle [open $build/eco1_cells.txt w]
+set handle [open $build/patch_cells.txt w]
 foreach name [lsort $added_now] {
   puts $handle "added $name [[[$block findInst $name] getMaster] getName]"
 }
@@ -666,7 +666,7 @@ foreach name [lsort $touched] {
   puts $handle "routed $name"
 }
 close $handle
-puts "eco1: [llength $added_now] cells added, [llength $removed_now] removed, [llength $touched] nets routed"
+puts "patch: [llength $added_now] cells added, [llength $removed_now] removed, [llength $touched] nets routed"
 
 write_db $build/final.odb
 write_def $build/final.def
