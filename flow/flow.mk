@@ -64,10 +64,15 @@ $(FLOW_DIR)/layout.png $(FLOW_DIR)/congestion.png &: flow/image.tcl $(FLOW_DIR)/
 	  || { tail -30 $(FLOW_DIR)/image.log; exit 1; }
 	test -s $(FLOW_DIR)/layout.png && test -s $(FLOW_DIR)/congestion.png
 
-# floorplan and scan rules on the placed design
+# floorplan, scan and spare rules on the placed design; its die and macros are
+# those of release 1.3, and its pins those of the committed pin orders
+CHECK_OUTLINE = python3 scripts/check_outline.py --reference doc/outline.txt
+
 check-floorplan: $(FLOW_DIR)/8_detail.def $(FLOW_DIR)/floorplan.rpt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/8_detail.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt
 	$(CHECK_SPARES) $(FLOW_DIR)/8_detail.def
+	$(CHECK_OUTLINE) $(FLOW_DIR)/8_detail.def
+	python3 scripts/pin_order.py $(FLOW_DIR)/8_detail.def --out $(FLOW_DIR)/pins_placed --committed $(PIN_COMMITTED)
 
 # the same check on a small layout that breaks every rule must fail with each message
 check-floorplan-bad:
@@ -78,6 +83,11 @@ check-floorplan-bad:
 	  if [ $$status -ne 1 ]; then echo "expected the check to fail with 1, got $$status"; exit 1; fi
 	while read -r line; do grep -qF -- "$$line" $(FLOW_DIR)/check_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
 	  < tests/cases/floorplan_bad.expected
+	python3 scripts/check_outline.py tests/cases/outline_bad.def --reference doc/outline.txt > $(FLOW_DIR)/check_bad.log; \
+	  status=$$?; cat $(FLOW_DIR)/check_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "expected the outline check to fail with 1, got $$status"; exit 1; fi
+	while read -r line; do grep -qF -- "$$line" $(FLOW_DIR)/check_bad.log || { echo "missing failure: $$line"; exit 1; }; done \
+	  < tests/cases/outline_bad.expected
 	@echo "the floorplan check fails on the bad layout as expected"
 
 # clock trees, repair and routing
@@ -222,6 +232,7 @@ $(FLOW_DIR)/routed.png: flow/image_routed.tcl $(FLOW_DIR)/final.def
 # floorplan and scan rules on the routed design
 check-floorplan-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.rpt
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt
+	$(CHECK_OUTLINE) $(FLOW_DIR)/final.def
 
 # cell area by kind and by the step that put each repeater in, at every saved stage
 AREA_STAGES = 5_scan 6_place 7_stitch 8_detail 9_cts 9_reorder 10_repair 11_groute 13_eco final

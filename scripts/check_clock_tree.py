@@ -62,13 +62,13 @@ for path in args.reports:
     # slew at every pin of the trees
     worst = max(slews)
     over = [entry for entry in slews if entry[0] > args.max_slew]
-    lines_out.append("clock_slew_ps %s %.1f %s (%d pins, %d over %.0f)" % (label, worst[0], worst[2], len(slews), len(over), args.max_slew))
+    lines_out.append("clock_slew_ps %s %.1f %s (%d pins, %d over %g)" % (label, worst[0], worst[2], len(slews), len(over), args.max_slew))
     if corner == "slow":
         seen_slow = True
         for slew, clock, pin, kind in sorted(over, reverse=True)[:10]:
-            fail("%s: slew %.1f ps at %s (%s, %s) over %.0f ps" % (label, slew, pin, kind, clock, args.max_slew))
+            fail("%s: slew %.1f ps at %s (%s, %s) over %g ps" % (label, slew, pin, kind, clock, args.max_slew))
         if len(over) > 10:
-            fail("%s: %d more tree pins over %.0f ps" % (label, len(over) - 10, args.max_slew))
+            fail("%s: %d more tree pins over %g ps" % (label, len(over) - 10, args.max_slew))
 
     # skew and insertion delay, functional mode
     if mode != "func":
@@ -86,10 +86,10 @@ for path in args.reports:
         lines_out.append("clock_insertion_ps %s %s %.1f (%s), mean %.1f" % (
             label, clock, latest[1], latest[2], sum(middle) / len(middle)))
         if clock == args.skew_clock and skew > args.max_skew:
-            fail("%s: %s skew %.1f ps over %.0f ps (%s at %.1f, registers up to %.1f)" % (
+            fail("%s: %s skew %.1f ps over %g ps (%s at %.1f, registers up to %.1f)" % (
                 label, clock, skew, args.max_skew, earliest[2], earliest[0], max(registers)))
         if clock in insertion_limits and latest[1] > insertion_limits[clock]:
-            fail("%s: %s insertion delay %.1f ps at %s over %.0f ps" % (
+            fail("%s: %s insertion delay %.1f ps at %s over %g ps" % (
                 label, clock, latest[1], latest[2], insertion_limits[clock]))
 
 if not seen_slow:
