@@ -663,6 +663,59 @@ Clock trees
 
 Besides the gates of the lanes and builders, which the RTL instantiates, synthesis gates the clock of every set of at least 16 register bits that load under one condition, in place of their feedback multiplexers. The gate's enable is that load condition, synchronous reset included, so gated registers see the reset as they do in the RTL. These gates sit in the write-back, neighbour fetch, field generator, intake and register units, on ``core_clk`` and ``cfg_clk``; the pass-through stages load every cycle and have none. In the sustained workload most of these registers hold their value, and the gates cut the block's power by about 3.4 mW (run ``g1``). The tree builder may copy a gate, so that each copy drives one cluster of its registers in the place of a leaf buffer. A gated branch is then no deeper than a free one. Without the copies, each gate drove a small tree of its own, two or three buffers deep, and the whole tree was delayed to match it (``core_clk`` insertion 310.2 ps in run ``r8``). Every copy takes the same enable and ``scan_en``. The skew and insertion targets count every register behind the gates.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the block carries spare cells, so that a late function change of a taped-out block can be made by an edit of the metal and via masks alone. The spares stand in clusters of 17 cells, placed over the logic region before any timing repair and never touched afterwards. Each cluster holds the mix below and one tie-low cell that ties every input of its spares.
+
+The mix follows the cells that functional ECO 1 (release 1.3) added, by function. Its 781 cells were 211 buffers, 91 inverters, 150 AO32, 54 OA332, 38 OR2, 33 AND2, 21 AO21, 12 OA21, 10 NOR2, 7 NAND2, 9 scan flip-flops and one tie-high cell, with 144 cells of 26 other functions (OA222, MAJ, AND3 to AND5, OR3 to OR5 and others). A patch written by hand needs few of those, because an AO32 with its second group tied low is an AND3, and an OA332 with its second and third groups tied high is an OR3; the spare tie cells of the cluster provide those constants. NAND2 and NOR2 are taken at x1 rather than xp, since the flow keeps its other steps off the xp cells; AND2, OR2 and OA21 are the smallest of their kind.
+
+.. list-table:: one spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in ECO 1
+   * - ``AO32x1``
+     - 2
+     - 150
+   * - ``OA332x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 54, 33, 38, 21, 12, 7, 10
+   * - ``INVx1``
+     - 2
+     - 91 inverters
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - 211 buffers, mostly for timing repair
+   * - ``SDFHx1``
+     - 1
+     - 9 new registers
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants of the patch
+   * - ``TIELOx1`` (input tie, not a spare)
+     - 1
+     - ties the 41 spare inputs of the cluster
+
+A cluster stands in one row, 6.53 um wide, and takes 1.764 um2 with its tie. The 41 inputs present 22.8 fF at SS, within the tie cell's 46 fF limit. Every spare input, the flop's clock, scan input and scan enable included, is on the cluster's own tie net ``spare_NNN_tie_lo``; no tie net is shared between clusters. Outputs are left unconnected. A spare flop is therefore off the clock tree and off the scan chains; it is not a scan flop of the design, and the scan checks require that it is on no chain. Names are ``spare_NNN_K`` for the spares, in the order of the table, and ``spare_NNN_tie`` for the tie cell.
+
+Every placed logic cell must have a cluster within 30 um that holds every spare type, measured Manhattan from the cell's centre to that cluster's nearest cell of that type. Clock buffers, hold buffers and every other cell that a later step places count as logic cells. The clusters are placed in three passes:
+
+* Grid. A checkerboard of pitch p leaves no point farther than p from its nearest node. The farthest cell of a cluster lies up to 3.3 um from the cluster's centre, and finding a free place in a row moves a cluster by a few tenths of a micron where the row is open, so a pitch of 24 um leaves about 2.7 um for the rest. A node whose nearest free place lies more than half a pitch away (inside a macro) is dropped, and nodes beside macros land farther from their place, so the grid alone does not meet the reach. It only spreads the clusters evenly.
+* Control units. The intake, the AXI registers, the core status, the builder's control and the write-back's control get a checkerboard of half the pitch (12 um), because function changes are most likely there. Each unit's region is the middle half of its registers in x and in y, at least one pitch square around their median, with the wide data registers left out (the intake's descriptor skid register, the builder's CU copy, the write-back's MV and field queues). A node is dropped where its cluster would land more than 6 um from it, or within 12 um of a cluster already placed.
+* Coverage. Points every 0.5 um along every row are tested against the farthest cell of their nearest cluster, and a point beyond 29 um gets a cluster of its own. The sampling leaves at most 0.25 um between a cell centre and a tested point, so every place in a row, and therefore every cell that any later step places, is within the reach. This pass, not the grid, guarantees the rule.
+
+Spares may take at most 1.5% of the cell area. The check measures the share on the final cell area, so at the 10,868 um2 bound of the design without spares that is 163 um2 or 92 clusters, and fewer if the design ends smaller. A cluster is placed at the free place of a row nearest to its point, off tap cells, blockages of either kind, the pass-through columns and other clusters, and is fixed. The spare gates, buffers, inverters and tie cells and the tie nets are marked don't-touch, so no repair resizes, buffers or removes them. The spare flops are left without that mark, because the tree builder refuses a don't-touch flop. Their fixed place and tied clock keep every later step off them: no timing path ends or starts at them, the scan restitch follows the chains from the scan inputs and cannot reach them, and the clean-up of idle repeaters after it skips don't-touch cells and every flop. The stage runs after the scan stitch and before the detailed placement, ahead of the first timing repair.
+
+The spares stand only in the layout, not in the synthesized netlist. Synthesis would remove unloaded cells, and the cluster places come from the placed logic, which does not exist until global placement. The layout's netlist, which the sign-off's equivalence, gate-level and layout-versus-schematic checks read, contains them.
+
+A project check holds the placed and routed design to this plan: the count of each type in each cluster, the 30 um reach for every logic cell, the tie nets, unloaded outputs, no spare on a chain or the clock tree, the area share, and spares unchanged from placement to the final database. The hand-off includes a report of every spare with its instance, cell, place and tie net.
+
+The spares serve the small fixes that metal-only ECOs are for. Anywhere in the core at least one cluster is in reach, which gives one register and 14 gates, buffers and inverters. In the routed design of run ``s2``, 82% of the cells had two clusters or more in reach (three at the median), and the registers of the control units had 2 to 11 (4 to 8 at the median of each unit). A change of the size of functional ECO 1 as synthesized (781 cells, 150 of them AO32) does not fit and remains an all-layer ECO.
+
+A metal-only ECO uses spares in place. It disconnects the inputs that it needs from the cluster's tie net and leaves every unused input tied. A spare flop that takes new state joins the nearest clock leaf net of its domain, takes ``scan_en`` as its scan enable, and is stitched into the nearest chain of its domain by the same metal edit, so that full scan holds. The ECO's own sign-off configuration must list the spares that it uses, and its spare check must leave those out of the rules for unused spares.
+
 Physical targets
 ~~~~~~~~~~~~~~~~
 
@@ -689,6 +742,8 @@ Physical targets
      - 2% of the supply on each rail
    * - clock wire above the leaf buffers
      - M6 and M7 only
+   * - spare cells
+     - 1.5% of the cell area at most, every logic cell within 30 um of a cluster holding every spare type
 
 RTL freeze
 ~~~~~~~~~~
