@@ -34,6 +34,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# area recovery
+# The setup repair ends far above its margin, so cells on paths with slack to
+# spare are sized down again before hold repair, which then pads slower paths.
+repair_timing -setup -setup_margin $setup_margin -recover_power 100
+
 # hold
 # Hold cells come from the LVT library alone, since a faster cell buys less
 # delay for its area and adds to the SLVT count.

@@ -146,6 +146,7 @@ set balance_step 20
 
 # timing repair
 set hold_margin 10
+set scan_in_hold_pad 10
 # Setup is repaired to the +40 ps that the block keeps at SS. At a margin of 0 a
 # run with copied clock gates ended at +38.8 ps in sign-off.
 set setup_margin 40
