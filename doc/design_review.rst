@@ -236,7 +236,7 @@ Release 1.3 changes the function: a CU descriptor outside the picture is taken a
 Release 2.0: spare cells
 ------------------------
 
-The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed from the requirements, the plan and the floorplan alone, with the cluster places of the first placement with spares (run ``s1``). Every finding below led to a change of the plan or its placement script before the release run, or is a stated limit.
+The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed from the requirements, the plan and the floorplan alone, with the cluster places of the first placement with spares (run ``sp1``). Every finding below led to a change of the plan or its placement script before the release run, or is a stated limit.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +248,7 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
    * - The coverage pass leaves logic area beyond 30 um: 447 um2 beside the field store pin edges on the south side and the one free row above the CP stores, for example a cell at (263.5, 2.3) um is 46.6 um from the nearest cluster.
      - serious
      - The pass sampled every fourth row segment by count, and the south rows are cut into four segments by the macros, so the same segment was skipped in every row. The pass now samples every row at 0.5 um.
-     - ``make check-floorplan`` (spare check on the placed design, in CI) and ``make check-spares`` on the routed design; run ``s2``: worst reach 27.7 um
+     - ``make check-floorplan`` (spare check on the placed design, in CI) and ``make check-spares`` on the routed design; run ``sp2``: worst reach 27.7 um
    * - The grid pitch assumes a cluster moves at most 2.7 um from its node, but nodes beside macros land up to 11 um away and seven nodes are dropped, so the grid alone does not meet the reach.
      - serious
      - The plan no longer claims the reach from the grid: the grid spreads the clusters, and the coverage pass places a cluster wherever a row point is beyond the reach.
@@ -256,7 +256,7 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
    * - The coverage threshold and the sampling do not add up to 30 um: a point 28.9 um from a cluster centre can be 32.2 um from its farthest cell, and four rows apart leave 1.04 um between samples.
      - moderate
      - The pass measures to the cluster's farthest cell, an upper bound for each type, samples every row at 0.5 um (at most 0.25 um from any cell centre) and keeps a 1 um margin. The check measures the exact rule, type by type, for every cell.
-     - ``make check-spares``; run ``s2``
+     - ``make check-spares``; run ``sp2``
    * - Cells placed after the spare stage (repair, clock and hold buffers, the routing ECO) are never held to the reach until sign-off, when the clusters are fixed.
      - serious
      - Every place in a row is covered, so every later cell is. The spare check runs in CI on the placed design and in ``make signoff`` on the routed one, where clock and hold buffers count as logic cells.
@@ -264,7 +264,7 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
    * - About a third of the core has only one cluster in reach, so a fix that needs two registers or two cells of a single-copy type fails there.
      - moderate
      - Accepted as the plan's size of fix: one cluster anywhere, more in the control units, which take a 12 um pitch. The plan states the figures of the routed design.
-     - run ``s2``: 82% of cells with two clusters or more, control registers 2 to 11
+     - run ``sp2``: 82% of cells with two clusters or more, control registers 2 to 11
    * - The plan does not state the size of change that it supports, and ECO 1 as synthesized (150 AO32 among 781 cells) would not fit.
      - moderate
      - The plan states it. A change of that size stays an all-layer ECO.
@@ -276,11 +276,11 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
    * - The control pass stacks clusters: twelve of 33 land within 12 um of an earlier one, two of them 0.27 um apart.
      - minor
      - The 12 um test is applied where the cluster would land, and a node that lands more than 6 um away is dropped. Control clusters fell from 33 to 22.
-     - run ``s2``: no two clusters closer than 10.5 um
+     - run ``sp2``: no two clusters closer than 10.5 um
    * - The budget of 92 clusters assumes the release lands at its area bound.
      - minor
      - The check measures the share on the final cell area.
-     - ``make check-spares``; run ``s2``: 1.15% of the routed cell area
+     - ``make check-spares``; run ``sp2``: 1.15% of the routed cell area
    * - Nothing keeps the spare flops, which carry no don't-touch mark, out of the scan restitch or the clean-up after it.
      - minor
      - The restitch follows the chains from the scan inputs and cannot reach a tied scan input, and the clean-up of idle repeaters skips don't-touch cells and all flops. The floorplan and spare checks fail on a spare flop on a chain.
@@ -292,7 +292,7 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
    * - An ECO register built from a spare flop has another name and an inverted output, which equivalence by register names would reject.
      - minor
      - The equivalence check of the sign-off does not pair registers one to one, so a function-equal register passes under any name.
-     - sign-off ``equiv`` of run ``s1`` with 72 unused spare flops
+     - sign-off ``equiv`` of run ``sp1`` with 72 unused spare flops
 
 Margins watched
 ---------------

@@ -712,7 +712,7 @@ The spares stand only in the layout, not in the synthesized netlist. Synthesis w
 
 A project check holds the placed and routed design to this plan: the count of each type in each cluster, the 30 um reach for every logic cell, the tie nets, unloaded outputs, no spare on a chain or the clock tree, the area share, and spares unchanged from placement to the final database. The hand-off includes a report of every spare with its instance, cell, place and tie net.
 
-The spares serve the small fixes that metal-only ECOs are for. Anywhere in the core at least one cluster is in reach, which gives one register and 14 gates, buffers and inverters. In the routed design of run ``s2``, 82% of the cells had two clusters or more in reach (three at the median), and the registers of the control units had 2 to 11 (4 to 8 at the median of each unit). A change of the size of functional ECO 1 as synthesized (781 cells, 150 of them AO32) does not fit and remains an all-layer ECO.
+The spares serve the small fixes that metal-only ECOs are for. Anywhere in the core at least one cluster is in reach, which gives one register and 14 gates, buffers and inverters. In the routed design of run ``sp2``, 82% of the cells had two clusters or more in reach (three at the median), and the registers of the control units had 2 to 11 (4 to 8 at the median of each unit). A change of the size of functional ECO 1 as synthesized (781 cells, 150 of them AO32) does not fit and remains an all-layer ECO.
 
 A metal-only ECO uses spares in place. It disconnects the inputs that it needs from the cluster's tie net and leaves every unused input tied. A spare flop that takes new state joins the nearest clock leaf net of its domain, takes ``scan_en`` as its scan enable, and is stitched into the nearest chain of its domain by the same metal edit, so that full scan holds. The ECO's own sign-off configuration must list the spares that it uses, and its spare check must leave those out of the rules for unused spares.
 
