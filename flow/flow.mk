@@ -216,11 +216,11 @@ signoff-scripts-bad:
 	$(call expect_failure,python3 scripts/check_sram_hold.py tests/cases/sram_hold_bad.rpt --min-slack $(MIN_SRAM_HOLD_PS),tests/cases/sram_hold_bad.expected)
 	@echo "each check fails on its bad input as expected"
 
-# small picture of the routed block: SRAMs, placed logic and clock trunks
+# small picture of the routed block: SRAMs, placed logic, clock trunks and the spare cells
 layout-picture: $(FLOW_DIR)/picture.png
 
 $(FLOW_DIR)/picture.png: scripts/layout_picture.py $(FLOW_DIR)/final.def
-	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ $(FLOW_DIR)/final.def
+	python3 scripts/layout_picture.py $(CHECK_LEF) --mark-prefix spare_ --png $@ $(FLOW_DIR)/final.def
 
 # picture of the routed block
 route-image: $(FLOW_DIR)/routed.png

@@ -18,6 +18,7 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--scale", type=float, default=2.0, help="pixels a um")
 parser.add_argument("--layers", default="M6,M7", help="layers of the clock trunk")
 parser.add_argument("--mark", help="cell list whose 'added' cells are drawn in red")
+parser.add_argument("--mark-prefix", help="cells whose name starts so are drawn in red")
 args = parser.parse_args()
 
 marked = set()
@@ -70,7 +71,8 @@ with open(args.def_file) as handle:
                         sys.exit("layout picture: %s of %s has no LEF" % (master, name))
                     size = masters[master]
                     width, height = (size.height, size.width) if orient in ("E", "W", "FE", "FW") else (size.width, size.height)
-                    cells.append((master, int(x) / units, int(y) / units, width, height, name in marked))
+                    cells.append((master, int(x) / units, int(y) / units, width, height,
+                                  name in marked or bool(args.mark_prefix and name.startswith(args.mark_prefix))))
             else:
                 if "+ USE CLOCK" not in text:
                     continue
