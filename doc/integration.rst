@@ -432,6 +432,9 @@ Views
    * - ``amv_func.sdc``, ``amv_shift.sdc``, ``long_life.tcl``
      - constraints of the two modes (Timing constraints above); the corner is chosen by ``SIGNOFF_ROLE`` or ``CORNER_ROLE``
      - all three
+   * - ``reports/spares.txt``
+     - every spare cell from release 2.0 on: instance, cell, origin in um, orientation and the tie net of its cluster (Spare cells below)
+     - 
 
 The Liberty views were read back into the timer by ``make handoff`` and timed against the hand-off SDC port by port; each agreed with the routed design within 6 ps at every corner. The block's SRAMs have only a typical timing view, so every path through them is an estimate at the slow and fast corners, with the derates of ``long_life.tcl``.
 
@@ -450,6 +453,20 @@ The static drop inside the block is signed off with the supply fed at the bump p
 The SRAM macros are budgeted at 5 mW each for the 256x128 and 64x256 macros and 3 mW each for the 256x64 and 256x32 macros, in every cycle. These are estimates, since the macros have only abstract views, and every power and drop figure that includes them is an estimate too.
 
 On the sustained workload of the testbench (3,860 ns of the routed netlist at 850 MHz) the block draws 73.8 mW at the typical corner in releases 1.1 and 1.2 (runs r9 and r10, 73.82 mW in both), against 77.5 mW in release 1.0. In run r9 it drew 56.0 mW in the SRAMs at the budgets above, 5.3 mW in the flops (8.6 mW before the clock gates that synthesis adds), 4.1 mW in the clock trees with the gates and their copies, and 2.0 mW of leakage, almost all of it in the SRAM models. The static drop at that power is 1.26% on VDD and 1.38% on VSS (1.28% and 1.41% in release 1.0), against the block's limit of 2% on each rail. Both figures are estimates, since the SRAM power is. The SoC's own drop adds to the block's, so the SoC grid has the remaining share of the chip's budget.
+
+Spare cells
+-----------
+
+From release 2.0 the block holds 1,296 spare cells in 72 clusters for metal-only ECOs (Peppermint-AMV specification, Spare cells). Each cluster has two AO32, one each of OA332, AND2, OR2, AO21, OA21, NAND2 and NOR2, two inverters, three buffers, one scan flop, a tie-high and a tie-low cell, and a tie-low cell that ties every spare input of the cluster. Every logic cell has a cluster within 30 um. The spares are part of the netlist, GDS and LEF obstructions of the views, but drive nothing, and the spare flops have their clock tied off, so they add no clock pin load, no timing arc and no scan cell. ``reports/spares.txt`` lists each one. A later metal-only ECO uses them in place and leaves the base layers of the block unchanged, so the SoC's base-layer masks stay valid for the block.
+
+Release 2.0
+-----------
+
+Release 2.0 is the next base of the block: the function of release 1.3 (CUs outside the picture discarded, ``ERROR.outside``, ``ID`` 0x414D5602) in the RTL, synthesized and laid out again, with spare cells. Against release 1.3 an integrator sees:
+
+- Nothing changes at the ports and registers. The outline, macro places and orientations, pins and pin orders equal those of release 1.3, so both placements take the new views without change to the SoC floorplan or routing.
+- Every view is new, because the layout was built again from synthesis. The SDCs carry the clock-arrival offsets measured on the new routed database, and the Liberty views its port timing, so the views of release 1.3 must not be mixed with those of release 2.0.
+- The hand-off adds the spare-cell report.
 
 ECO revision
 ------------
