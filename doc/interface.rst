@@ -313,10 +313,10 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - picture size in 8-sample columns (1 to 960) and 8-sample rows (1 to 540)
    * - 0x008
      - ``STATUS``
-     - 0 ``busy``, 1 ``core_reset``, 2 ``wait_first``
+     - 0 ``busy``, 1 ``core_reset``, 2 ``wait_first``, 3 ``output_wait``
      - RO
      - 
-     - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture
+     - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture; a field beat waited for ``fo_ready`` (see Output wait)
    * - 0x00C
      - ``ERROR``
      - 0 ``discarded``, 1 ``merge_index``, 2 ``outside``
@@ -339,12 +339,23 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - ``ID``
      - 31:0
      - RO
-     - 0x414D5602
+     - 0x414D5603
      - block identification
 
 The core samples ``CTRL`` and ``PIC_SIZE`` when it starts a first CU of a picture and keeps the values for the whole picture. A change inside a picture takes effect at the next picture.
 
 ``STATUS``, ``ERROR``, ``CU_COUNT`` and ``LIST_LATENCY`` are kept in the core domain. A core reset clears them, and a register reset leaves them. ``LIST_LATENCY`` reaches 18 at most.
+
+Output wait
+~~~~~~~~~~~
+
+``STATUS.output_wait`` tells a block that motion compensation holds up from a block that has stopped inside. It is a core-domain register that is loaded at every ``core_clk`` edge. It loads 1 at an edge at which ``fo_valid`` is high and ``fo_ready`` is low, that is, where a beat is offered and not taken, and 0 at every other edge. Like ``STATUS.busy`` it loads 0 at every edge at which the core domain is in reset (``STATUS.core_reset`` 1 before the edge), and a register reset leaves it.
+
+The status bits reach the register domain without synchronizers, because ``cfg_clk`` is ``core_clk`` divided by two with aligned rising edges. A read made at a ``cfg_clk`` edge returns the bit as it stood before that edge, so bit 3 of the read reports the handshake at the ``core_clk`` edge one ``core_clk`` cycle before the read's edge. Which core edge a read reports is a choice of this design, and it is exact:
+
+* The read returns 1 exactly when ``fo_valid`` was high and ``fo_ready`` low at the core edge one ``core_clk`` cycle before the read's edge, with the core domain out of reset before that core edge.
+* A beat refused only at core edges that coincide with ``cfg_clk`` edges is seen by no read. A stall of one ``core_clk`` cycle is therefore seen only if its edge falls between two ``cfg_clk`` edges. Of two consecutive core edges one always falls between ``cfg_clk`` edges, so a beat refused at two consecutive core edges or more is reported by a read made at the ``cfg_clk`` edge that follows such an edge.
+* In the first core cycle of a core reset, while ``STATUS.core_reset`` already reads 1, bit 3 can still report the last handshake before the reset; it reads 0 from the next read on, and after the reset until the field output refuses a beat again.
 
 Requests on one register
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,7 +396,7 @@ A core reset inside a picture leaves the core without the picture's configuratio
 Revisions
 ---------
 
-Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outside`` and the ``ID`` value 0x414D5602. Releases 1.0 to 1.2 required every CU to lie inside the picture. For a picture in which every CU does, every release behaves alike at every port and register except ``ID``, with the same pins, timing budgets, throughput and list latency.
+Release 2.1 added ``STATUS.output_wait`` and the ``ID`` value 0x414D5603, and changes nothing else at the ports and registers. Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outside`` and the ``ID`` value 0x414D5602. Releases 1.0 to 1.2 required every CU to lie inside the picture. For a picture in which every CU does, every release behaves alike at every port and register except ``ID`` and ``STATUS`` bit 3, with the same pins, timing budgets, throughput and list latency.
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +404,16 @@ Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outsid
    * - releases
      - ``ID``
      - CU outside the picture
+     - ``STATUS`` bit 3
    * - 1.0 to 1.2
      - 0x414D5601
      - not supported, ``ERROR`` bit 2 reads 0
+     - reads 0
    * - 1.3 and 2.0
      - 0x414D5602
      - taken and discarded, sets ``ERROR.outside``
+     - reads 0
+   * - 2.1
+     - 0x414D5603
+     - taken and discarded, sets ``ERROR.outside``
+     - ``output_wait``

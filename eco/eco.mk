@@ -1,0 +1,124 @@
+# metal-only ECO 2 (release 2.1) on the routed database of release 2.0
+ECO_DIR = build/eco2
+ECO_SRC = $(ECO_DIR)/src
+ECO_CONFIG = signoff/amv_eco2.toml
+ECO_EDITS = eco/edits.txt
+
+.PHONY: eco-src eco-bench eco-synth eco eco-views eco-checks eco-sim-checks eco-handoff eco-signoff-timer-compare eco-picture
+
+# patched copies of the RTL, and of the model and testbench
+eco-src: $(ECO_SRC)/rtl.applied $(ECO_SRC)/bench.applied
+
+$(ECO_SRC)/rtl.applied: eco/rtl.patch $(RTL_FILES)
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < eco/rtl.patch
+	touch $@
+
+$(ECO_SRC)/bench.applied: $(wildcard eco/tb.patch eco/model.patch) $(wildcard tb/*.sv model/*.sv)
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)
+	cp -r tb model $(ECO_SRC)/
+	for patch in $(wildcard eco/tb.patch eco/model.patch); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# the patched RTL through the release's synthesis script, the reference of the equivalence check
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/amv.v
+
+ifndef ECO_NESTED
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/rtl.applied $(SDC_FILES) tools/synth.tcl tools/tools.mk
+	$(MAKE) --no-print-directory $@ SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$@ RTL_FILES="$(ECO_RTL_FILES)" ECO_NESTED=1
+endif
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the edit list on the routed database of release 2.0
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_BASE = $(FLOW_DIR)/final
+ECO_LAYOUT = $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v final.gds)
+
+ifndef ECO_NESTED
+ECO_ENV = ECO_BUILD=$(abspath $(ECO_FLOW_DIR)) ECO_BASE=$(abspath $(ECO_BASE)) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+  BASE_CHAINS=$(abspath $(FLOW_DIR)/scan_chains.rpt)
+eco_step = $(ECO_ENV) $(PNR) eco/$(1).tcl > $(ECO_FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(ECO_FLOW_DIR)/$(1).log; exit 1; }
+
+# the pin edits, checked against the spares that the query finds on this database
+$(ECO_FLOW_DIR)/eco2_patched.def $(ECO_FLOW_DIR)/eco2_nets.txt &: eco/eco2.tcl eco/choose_spares.tcl $(ECO_EDITS) \
+    $(FLOW_SETTINGS) $(ECO_BASE).odb
+	mkdir -p $(ECO_FLOW_DIR)
+	$(call eco_step,eco2)
+
+# the changed nets routed alone, every other wire held
+$(ECO_FLOW_DIR)/eco2_routed_nets.def: eco/eco2_route.tcl $(ECO_FLOW_DIR)/eco2_patched.def $(ECO_FLOW_DIR)/eco2_nets.txt
+	$(call eco_step,eco2_route)
+
+$(ECO_FLOW_DIR)/eco2_spliced.def: eco/splice_nets.py $(ECO_FLOW_DIR)/eco2_patched.def $(ECO_FLOW_DIR)/eco2_routed_nets.def
+	python3 eco/splice_nets.py $(ECO_FLOW_DIR)/eco2_patched.def $(ECO_FLOW_DIR)/eco2_routed_nets.def \
+	  $(ECO_FLOW_DIR)/eco2_nets.txt --out $@
+
+$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/scan_chains.rpt &: \
+    eco/eco2_final.tcl $(ECO_FLOW_DIR)/eco2_spliced.def $(FLOW_DIR)/scan_chains.rpt
+	$(call eco_step,eco2_final)
+
+$(ECO_FLOW_DIR)/final.gds: flow/stream.py $(ECO_FLOW_DIR)/final.def
+	python3 flow/stream.py --def $(ECO_FLOW_DIR)/final.def --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
+	  > $(ECO_FLOW_DIR)/stream.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/stream.log; exit 1; }
+endif
+eco: $(ECO_LAYOUT)
+
+# views, checks and reports of the ECO layout by the release's own rules; the layout
+# files are taken as they stand, so that no rule of the release flow rebuilds them
+ECO_AS_FLOW = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks ECO_NESTED=1 \
+  SIM_CHECKS_DIR=$(ECO_DIR)/checks SPARE_PLACED_DEF=$(FLOW_DIR)/8_detail.def $(foreach file,$(ECO_LAYOUT),-o $(file))
+
+eco-views: $(ECO_LAYOUT)
+	rm -rf $(ECO_DIR)/views
+	$(MAKE) --no-print-directory views $(ECO_AS_FLOW)
+
+# the release's project checks on the ECO layout, each run whatever the others give
+eco-checks: $(ECO_LAYOUT)
+	mkdir -p $(ECO_DIR)/checks
+	status=0; \
+	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers $(ECO_AS_FLOW) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final $(ECO_AS_FLOW) FLOOR_REPORT_DIR=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-spares || status=1; \
+	$(MAKE) --no-print-directory sram-hold $(ECO_AS_FLOW) || status=1; \
+	exit $$status
+
+eco-sim-checks: $(ECO_LAYOUT)
+	status=0; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FLOW_DIR)/final.v SCAN_CHAINS=$(ECO_FLOW_DIR)/scan_chains.rpt \
+	  SIM_CHECKS_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory check-reset-x RESET_X_DESIGN="$(ECO_RTL_FILES) $(CLOCK_GATE_MODEL) $(MACRO_MODELS)" \
+	  RESET_X_DIR=$(ECO_DIR)/checks/reset_x || status=1; \
+	exit $$status
+
+# hand-off views and reports of the ECO revision, and its port comparison in the sign-off timer
+# The hand-off rules call make again, which does not pass on the files taken as
+# they stand, so the release's stage files are linked into the ECO's folder: the
+# ECO layout is then newer than everything that the release flow would build it from.
+eco-handoff: eco-views
+	for file in $(FLOW_DIR)/*; do \
+	  name=$$(basename $$file); \
+	  if [ -f $$file ] && [ ! -e $(ECO_FLOW_DIR)/$$name ]; then ln -s ../../flow/$$name $(ECO_FLOW_DIR)/$$name; fi; \
+	done
+	$(MAKE) --no-print-directory handoff $(ECO_AS_FLOW) IR_DIR=build/signoff/amv_eco2/ir
+	$(MAKE) --no-print-directory eco-mask-changes
+
+eco-signoff-timer-compare: $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory signoff-timer-compare $(ECO_AS_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	  SIGNOFF_COMPARE_DIR=$(ECO_DIR)/signoff_compare
+
+# small picture of the ECO layout with the spares that the edit list uses
+eco-picture: $(ECO_FLOW_DIR)/picture.png
+$(ECO_FLOW_DIR)/used_spares.txt: $(ECO_EDITS)
+	mkdir -p $(ECO_FLOW_DIR)
+	awk '$$1 == "use" {print $$2}' $< > $@
+$(ECO_FLOW_DIR)/picture.png: scripts/layout_picture.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/used_spares.txt
+	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ --mark $(ECO_FLOW_DIR)/used_spares.txt $(ECO_FLOW_DIR)/final.def
