@@ -122,3 +122,35 @@ $(ECO_FLOW_DIR)/used_spares.txt: $(ECO_EDITS)
 	awk '$$1 == "use" {print $$2}' $< > $@
 $(ECO_FLOW_DIR)/picture.png: scripts/layout_picture.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/used_spares.txt
 	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ --mark $(ECO_FLOW_DIR)/used_spares.txt $(ECO_FLOW_DIR)/final.def
+
+# Spare rules of the ECO layout: the spares of release 2.0 in place, the used ones
+# exactly those of the edit list, and the others tied as in release 2.0. The layouts
+# are read as they stand and are no prerequisites, because eco-checks calls this rule
+# in a make without the -o flags, which would rebuild the release flow. The nested
+# hand-off points FLOW_DIR at the ECO layout, so the start layout is named by path.
+ECO_START_DEF = build/flow/final.def
+ECO_SPARE_REPORT = $(ECO_DIR)/views/reports/spares.txt
+ECO_CHECK_SPARES = $(CHECK_SPARES) $(ECO_FLOW_DIR)/final.def --start $(ECO_START_DEF) --edits $(ECO_EDITS)
+
+.PHONY: eco-spares eco-spare-report eco-spares-bad
+
+eco-spares:
+	$(ECO_CHECK_SPARES)
+
+# spare list of the ECO hand-off, written only when the check passes
+eco-spare-report:
+	mkdir -p $(dir $(ECO_SPARE_REPORT))
+	rm -f $(ECO_SPARE_REPORT)
+	$(ECO_CHECK_SPARES) --report $(ECO_SPARE_REPORT).tmp || { rm -f $(ECO_SPARE_REPORT).tmp; exit 1; }
+	mv $(ECO_SPARE_REPORT).tmp $(ECO_SPARE_REPORT)
+
+# The bad pair uses a spare that its edit list does not name, in place of its twin
+# that the list does name, and swaps two register pins. Its clusters hold a mix of
+# their own, so it takes settings and an area bound of its own.
+eco-spares-bad: FLOW_SETTINGS = tests/cases/eco_spares_bad.tcl
+eco-spares-bad: MAX_CELL_AREA_UM2 = 1
+eco-spares-bad:
+	mkdir -p $(CHECK_DIR)
+	$(call expect_failure,$(CHECK_SPARES) tests/cases/eco_spares_bad.def --start tests/cases/eco_spares_bad_start.def \
+	  --edits tests/cases/eco_spares_bad.edits,tests/cases/eco_spares_bad.expected)
+	@echo "the ECO spare check fails on the bad pair as expected"

@@ -137,6 +137,33 @@ def read_def(path):
     return design
 
 
+def read_edits(path):
+    edits = {"use": {}, "nets": {}, "pins": []}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] == "use" and len(words) >= 6:
+                    if words[1] in edits["use"]:
+                        raise CheckError("spare %s is used twice" % words[1])
+                    edits["use"][words[1]] = {"master": words[2], "at": (float(words[3]), float(words[4])),
+                                              "role": words[5], "function": " ".join(words[6:])}
+                elif words[0] == "net" and len(words) >= 4:
+                    edits["nets"][words[1]] = {"driver": words[2], "role": words[3], "function": " ".join(words[4:])}
+                elif words[0] in ("connect", "disconnect") and len(words) == 3 and "/" in words[1]:
+                    inst, pin = words[1].rsplit("/", 1)
+                    edits["pins"].append((words[0], inst, pin, words[2]))
+                else:
+                    raise CheckError("cannot read the line")
+            except (CheckError, ValueError) as error:
+                raise CheckError("%s line %d: %s: %s" % (path, number, error, line.strip()))
+    if not edits["use"]:
+        raise CheckError("%s names no spare" % path)
+    return edits
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -145,8 +172,12 @@ def main():
     parser.add_argument("--max-cell-area", type=float, required=True, help="um2 of cells without spares")
     parser.add_argument("--clock", action="append", default=[], help="clock port whose tree no spare may touch")
     parser.add_argument("--placed", help="placed DEF whose spares the design must keep")
+    parser.add_argument("--start", help="routed DEF of the release that an ECO starts from")
+    parser.add_argument("--edits", help="edit list of the ECO, with the spares that it uses")
     parser.add_argument("--report", help="spare cell list for the hand-off")
     args = parser.parse_args()
+    if bool(args.start) != bool(args.edits):
+        parser.error("--start and --edits go together")
 
     settings = read_settings(args.settings, ["spare_mix", "spare_tie_master", "spare_reach", "spare_area_share"])
     words = settings["spare_mix"]
@@ -336,6 +367,65 @@ def main():
         for name in cells.values():
             owner[name] = number
     tie_nets = {"spare_%03d_tie_lo" % number: number for number in numbers}
+
+    # spares in use: an input off the own tie net, or an output on a net
+    in_use = {}
+    for name in sorted(spares):
+        if name.endswith("_tie"):
+            continue
+        own = "spare_%03d_tie_lo" % owner[name]
+        master = masters[components[name]["master"]]
+        pins = [(pin, pin_net.get((name, pin))) for pin in master["inputs"] if pin_net.get((name, pin)) != own]
+        pins += [(pin, pin_net[(name, pin)]) for pin in master["outputs"] if (name, pin) in pin_net]
+        if pins:
+            in_use[name] = pins
+
+    # spares of the edit list, which alone may be in use
+    edits = read_edits(args.edits) if args.edits else None
+    used = set(in_use) if edits else set()
+    if edits:
+        for name in sorted(used - set(edits["use"])):
+            fail("spare %s is used, but the edit list does not name it: %s" % (
+                name, ", ".join("%s on %s" % (pin, net or "no net") for pin, net in in_use[name])))
+        expected = {}
+        for name, entry in sorted(edits["use"].items()):
+            if name not in spares or name.endswith("_tie"):
+                fail("%s of the edit list is not a spare of the layout" % name)
+                continue
+            component = components[name]
+            if name not in used:
+                fail("spare %s of the edit list is not used" % name)
+            if component["master"] != entry["master"]:
+                fail("spare %s is %s, the edit list gives %s" % (name, component["master"], entry["master"]))
+            listed = tuple(int(round(value * scale)) for value in entry["at"])
+            if component["at"] != listed:
+                fail("spare %s stands at %s, the edit list gives %s" % (
+                    name, um(component["at"]) if component["at"] else "nowhere", um(listed)))
+            master = masters[component["master"]]
+            own = "spare_%03d_tie_lo" % owner[name]
+            expected[name] = dict([(pin, own) for pin in master["inputs"]] + [(pin, None) for pin in master["outputs"]])
+
+        # pins of each used spare as the edits leave them, in their order
+        for action, inst, pin, net in edits["pins"]:
+            if inst not in expected:
+                if SPARE_NAME.fullmatch(inst) and not inst.endswith("_tie"):
+                    fail("the edit list changes spare %s, which no use line names" % inst)
+                continue
+            if pin not in expected[inst]:
+                fail("the edit list names pin %s of spare %s, which its cell lacks" % (pin, inst))
+            elif action == "disconnect" and expected[inst][pin] != net:
+                fail("the edit list disconnects %s/%s from %s, which it is not on" % (inst, pin, net))
+            elif action == "connect" and expected[inst][pin] is not None:
+                fail("the edit list connects %s/%s to %s while it is on %s" % (inst, pin, net, expected[inst][pin]))
+            else:
+                expected[inst][pin] = net if action == "connect" else None
+        for name in sorted(set(expected) & used):
+            for pin, net in sorted(expected[name].items()):
+                actual = pin_net.get((name, pin))
+                if actual != net:
+                    fail("spare %s pin %s is on %s, the edit list gives %s" % (name, pin, actual or "no net", net or "no net"))
+
+    # tie nets: the tie cell drives, the spare inputs of the cluster load
     for net, number in sorted(tie_nets.items()):
         cells = clusters[number]
         if net not in design["nets"]:
@@ -344,22 +434,28 @@ def main():
         tie = cells.get("tie")
         if tie is not None and pin_net.get((tie, masters[tie_master]["outputs"][0])) != net:
             fail("tie cell %s does not drive %s" % (tie, net))
+        loads = 0
         for inst, pin in design["nets"][net]:
-            if inst in spares and not is_output(inst, pin):
-                continue
             if inst == tie:
                 continue
             if inst not in spares:
                 fail("tie net %s also holds %s/%s" % (net, inst, pin))
+            elif is_output(inst, pin):
+                fail("tie net %s is also driven by %s/%s" % (net, inst, pin))
+            else:
+                loads += 1
+                if inst in used and owner[inst] != number:
+                    fail("used spare %s pin %s is on %s, the tie net of cluster %03d" % (inst, pin, net, number))
+        if not loads:
+            fail("tie net %s has no load" % net)
 
     # spare pins: inputs on the own tie net, outputs unloaded
-    spare_flops = 0
-    for name in sorted(spares):
+    spare_flops = sum(1 for name in spares if masters[components[name]["master"]]["sequential"] and not name.endswith("_tie"))
+    for name in sorted(spares - used):
         number = owner[name]
         own = "spare_%03d_tie_lo" % number
         master = masters[components[name]["master"]]
         flop = master["sequential"]
-        spare_flops += flop and not name.endswith("_tie")
         for pin in master["inputs"]:
             net = pin_net.get((name, pin))
             if net == own:
@@ -449,6 +545,44 @@ def main():
             fail("%d more cells are out of reach" % (len(over) - 10))
         worst = (reach[order[0]], placed[order[0]], numbers[nearest[order[0]]])
 
+    # reach of each type from the unused spares alone; a used spare counts as logic
+    type_reach = []
+    holes = []
+    if edits and placed:
+        def centres(names):
+            points = numpy.empty((len(names), 2))
+            for index, name in enumerate(names):
+                width, height = size(name)
+                points[index] = (components[name]["at"][0] / scale + width / 2, components[name]["at"][1] / scale + height / 2)
+            return points
+
+        def nearest(points, spots):
+            distance = numpy.full(len(points), numpy.inf)
+            index = numpy.full(len(points), -1)
+            for start in range(0, len(points) if len(spots) else 0, 10000):
+                block = numpy.abs(points[start:start + 10000, None, :] - spots[None, :, :]).sum(axis=2)
+                index[start:start + 10000] = block.argmin(axis=1)
+                distance[start:start + 10000] = block.min(axis=1)
+            return distance, index
+
+        cells = placed + sorted(name for name in used if components[name]["at"] is not None)
+        points = centres(cells)
+        for master in types:
+            pool = sorted(name for name in spares if components[name]["master"] == master
+                          and not name.endswith("_tie") and components[name]["at"] is not None)
+            free = [name for name in pool if name not in used]
+            free_distance, _ = nearest(points, centres(free))
+            _, any_index = nearest(points, centres(pool))
+            far = int(numpy.argmax(free_distance))
+            type_reach.append((master, len(free), len(pool) - len(free), free_distance[far], cells[far]))
+            over = numpy.nonzero(free_distance > reach_limit + 1e-6)[0]
+            if len(over):
+                left_by = sorted(set(pool[any_index[index]] for index in over
+                                     if any_index[index] >= 0 and pool[any_index[index]] in used))
+                low = points[over].min(axis=0)
+                high = points[over].max(axis=0)
+                holes.append((master, len(over), free_distance[far], cells[far], low, high, left_by))
+
     # area
     without = cell_area - spare_area
     share = spare_area / cell_area if cell_area else 0.0
@@ -458,35 +592,41 @@ def main():
     if without > args.max_cell_area:
         fail("cell area without spares %.1f um2 is over %g um2" % (without, args.max_cell_area))
 
-    # unchanged from placement
-    if args.placed:
-        before = read_def(args.placed)
+    # unchanged from placement, and in an ECO from the start layout; the used
+    # spares leave their tie nets, so only the pins of the others are compared
+    def compare(path, label, as_before):
+        before = read_def(path)
         if before["scale"] != scale:
-            raise CheckError("%s and %s differ in units" % (args.placed, args.def_file))
+            raise CheckError("%s and %s differ in units" % (path, args.def_file))
         earlier = {name: item for name, item in before["components"].items()
                    if SPARE_NAME.fullmatch(name) and not item["master"].startswith(("FILLER", "DECAP", "TAPCELL"))}
         for name in sorted(set(earlier) - spares):
-            fail("spare %s of the placed design is gone" % name)
+            fail("spare %s of the %s is gone" % (name, label))
         for name in sorted(spares - set(earlier)):
-            fail("spare %s is not in the placed design" % name)
+            fail("spare %s is not in the %s" % (name, label))
         for name in sorted(spares & set(earlier)):
             old, new = earlier[name], components[name]
             if old["master"] != new["master"]:
-                fail("spare %s is %s, placed as %s" % (name, new["master"], old["master"]))
+                fail("spare %s is %s, %s %s" % (name, new["master"], as_before, old["master"]))
             if (old["at"], old["orient"]) != (new["at"], new["orient"]):
                 fail("spare %s moved from %s %s to %s %s" % (
                     name, um(old["at"]) if old["at"] else "nowhere", old["orient"], um(new["at"]) if new["at"] else "nowhere", new["orient"]))
             if old["status"] != new["status"]:
-                fail("spare %s is %s, placed as %s" % (name, new["status"], old["status"]))
+                fail("spare %s is %s, %s %s" % (name, new["status"], as_before, old["status"]))
         for net in sorted(tie_nets):
-            old = set(before["nets"].get(net, []))
-            new = set(design["nets"].get(net, []))
+            old = set(pin for pin in before["nets"].get(net, []) if pin[0] not in used)
+            new = set(pin for pin in design["nets"].get(net, []) if pin[0] not in used)
             if old != new:
                 added = " ".join("+%s/%s" % pin for pin in sorted(new - old)[:3])
                 removed = " ".join("-%s/%s" % pin for pin in sorted(old - new)[:3])
-                fail("tie net %s differs from the placed design: %s" % (net, " ".join(filter(None, [added, removed]))))
+                fail("tie net %s differs from the %s: %s" % (net, label, " ".join(filter(None, [added, removed]))))
 
-    # summary and hand-off list
+    if args.placed:
+        compare(args.placed, "placed design", "placed as")
+    if args.start:
+        compare(args.start, "start layout", "in the start layout")
+
+    # summary
     print("clusters %d" % len(numbers))
     print("spares %d (%d tie cells, %d spare flops)" % (len(spares), sum(1 for name in spares if name.endswith("_tie")), spare_flops))
     print("spare_area_um2 %.1f" % spare_area)
@@ -496,11 +636,22 @@ def main():
         print("worst_reach_um %.1f at %s, cluster %03d (limit %g)" % (worst[0], worst[1], worst[2], reach_limit))
     if args.placed:
         print("spares compared with %s" % args.placed)
-    if args.report:
-        def slot_order(name):
-            match = SPARE_NAME.fullmatch(name)
-            return int(match.group(1)), -1 if match.group(2) == "tie" else int(match.group(2))
+    if edits:
+        print("spares compared with %s" % args.start)
+        print("spares used %d of %d in the edit list %s" % (len(used & set(edits["use"])), len(edits["use"]), args.edits))
+        for master, free, taken, distance, cell in type_reach:
+            print("unused_reach_um %s %.1f at %s (%d unused, %d used)" % (master, distance, cell, free, taken))
+        for master, count, distance, cell, low, high, left_by in holes:
+            print("hole %s: %d cells over %g um, worst %.1f um at %s %s, left by %s" % (
+                master, count, reach_limit, distance, cell, um(components[cell]["at"]), " ".join(left_by) or "no used spare"))
+        print("holes are listed, not failed: %d types" % len(holes))
 
+    def slot_order(name):
+        match = SPARE_NAME.fullmatch(name)
+        return int(match.group(1)), -1 if match.group(2) == "tie" else int(match.group(2))
+
+    # spare list of the hand-off
+    if args.report and not edits:
         with open(args.report, "w") as handle:
             handle.write("%-16s %-22s %9s %9s %-6s %s\n" % ("instance", "master", "x_um", "y_um", "orient", "tie_net"))
             for name in sorted(spares, key=slot_order):
@@ -509,6 +660,66 @@ def main():
                 handle.write("%-16s %-22s %9.3f %9.3f %-6s %s\n" % (
                     name, component["master"], at[0] / scale, at[1] / scale, component["orient"],
                     "spare_%03d_tie_lo" % owner[name]))
+    elif args.report:
+        def pin_line(name, pin):
+            net = pin_net.get((name, pin))
+            if net is None:
+                return "  %-4s open" % pin
+            if is_output(name, pin):
+                others = ["/".join(connection) for connection in design["nets"][net] if connection != (name, pin)]
+                detail = "to " + " ".join(others[:4]) + (" and %d more" % (len(others) - 4) if len(others) > 4 else "")
+                direction = "drives"
+            else:
+                source = driver(net)
+                detail = "from " + ("/".join(source) if source else "no driver")
+                direction = "loads"
+            listed = edits["nets"].get(net)
+            if listed:
+                detail += " (%s: %s)" % (listed["role"], listed["function"])
+            return "  %-4s %-6s %-28s %s" % (pin, direction, net, detail)
+
+        with open(args.report, "w") as handle:
+            handle.write("Spare cells of %s, against the start layout %s and the edit list %s.\n" % (
+                args.def_file, args.start, args.edits))
+            tie_count = sum(1 for name in spares if name.endswith("_tie"))
+            handle.write("%d clusters hold %d spares and %d tie cells, and %d spares are used.\n\n" % (
+                len(numbers), len(spares) - tie_count, tie_count, len(used)))
+            handle.write("%-16s %-22s %9s %9s %-6s %-18s %s\n" % ("instance", "cell", "x_um", "y_um", "orient", "tie_net", "state"))
+            for name in sorted(spares, key=slot_order):
+                component = components[name]
+                at = component["at"] or (0, 0)
+                state = "tie" if name.endswith("_tie") else "used" if name in used else "unused"
+                handle.write("%-16s %-22s %9.3f %9.3f %-6s %-18s %s\n" % (
+                    name, component["master"], at[0] / scale, at[1] / scale, component["orient"],
+                    "spare_%03d_tie_lo" % owner[name], state))
+
+            handle.write("\nUsed spares, with their role and function from the edit list and the nets on their pins:\n\n")
+            for name in sorted(used, key=slot_order):
+                entry = edits["use"].get(name, {"role": "not in the edit list", "function": ""})
+                master = masters[components[name]["master"]]
+                handle.write("%s %s at %s, %s: %s\n" % (
+                    name, components[name]["master"], um(components[name]["at"]), entry["role"], entry["function"]))
+                for pin in master["inputs"] + master["outputs"]:
+                    handle.write(pin_line(name, pin) + "\n")
+
+            handle.write("\nEvery logic cell has a cluster within %.1f um that holds every spare type, with the used spares "
+                         "counted in place (limit %g um).\n" % (worst[0] if worst else numpy.inf, reach_limit))
+            handle.write("\nReach of the unused spares by type, from every placed logic cell and used spare:\n\n")
+            handle.write("%-22s %6s %4s %8s  %s\n" % ("type", "unused", "used", "reach_um", "farthest cell and origin"))
+            for master, free, taken, distance, cell in type_reach:
+                handle.write("%-22s %6d %4d %8.1f  %s %s\n" % (master, free, taken, distance, cell, um(components[cell]["at"])))
+            handle.write("\nHoles, where a cell is farther than %g um from the nearest unused spare of a type:\n\n" % reach_limit)
+            if holes:
+                handle.write("%-22s %5s %8s  %-36s %-30s %s\n" % ("type", "cells", "worst_um", "worst cell and origin", "region of cell centres", "left by"))
+            for master, count, distance, cell, low, high, left_by in holes:
+                handle.write("%-22s %5d %8.1f  %-36s %-30s %s\n" % (
+                    master, count, distance, "%s %s" % (cell, um(components[cell]["at"])),
+                    "(%.1f %.1f)-(%.1f %.1f)" % (low[0], low[1], high[0], high[1]), " ".join(left_by) or "no used spare"))
+            if not holes:
+                handle.write("none\n")
+            handle.write("\nThe holes are listed and do not fail the check, because spares are placed to be used. "
+                         "A later ECO in a hole must take that type from farther away or build the function from another type.\n")
+
     if failures:
         print("spare check: %d failures" % len(failures))
         return 1
