@@ -4,7 +4,8 @@ ECO_SRC = $(ECO_DIR)/src
 ECO_CONFIG = signoff/amv_eco2.toml
 ECO_EDITS = eco/edits.txt
 
-.PHONY: eco-src eco-bench eco-synth eco eco-views eco-checks eco-sim-checks eco-handoff eco-signoff-timer-compare eco-picture
+.PHONY: eco-src eco-bench eco-synth eco eco-links eco-views eco-checks eco-sim-checks eco-handoff eco-mask-changes \
+  eco-mask-changes-bad eco-signoff-timer-compare eco-picture
 
 # patched copies of the RTL, and of the model and testbench
 eco-src: $(ECO_SRC)/rtl.applied $(ECO_SRC)/bench.applied
@@ -75,20 +76,28 @@ eco: $(ECO_LAYOUT)
 # views, checks and reports of the ECO layout by the release's own rules; the layout
 # files are taken as they stand, so that no rule of the release flow rebuilds them
 ECO_AS_FLOW = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(ECO_DIR)/checks ECO_NESTED=1 \
-  SIM_CHECKS_DIR=$(ECO_DIR)/checks SPARE_PLACED_DEF=$(FLOW_DIR)/8_detail.def $(foreach file,$(ECO_LAYOUT),-o $(file))
+  SIM_CHECKS_DIR=$(ECO_DIR)/checks SPARE_PLACED_DEF=$(FLOW_DIR)/8_detail.def SPARE_REPORT_RULE=eco-spare-report \
+  $(foreach file,$(ECO_LAYOUT),-o $(file))
 
-eco-views: $(ECO_LAYOUT)
-	rm -rf $(ECO_DIR)/views
+# The rules of the release call make again, which does not pass on the files taken
+# as they stand, so the release's other stage files are linked into the ECO's folder:
+# the ECO layout is then newer than everything that the release flow would build it from.
+eco-links: $(ECO_LAYOUT)
+	for file in $(FLOW_DIR)/*; do \
+	  name=$$(basename $$file); \
+	  if [ -f $$file ] && [ ! -e $(ECO_FLOW_DIR)/$$name ]; then ln -s $(abspath $$file) $(ECO_FLOW_DIR)/$$name; fi; \
+	done
+
+eco-views: eco-links
 	$(MAKE) --no-print-directory views $(ECO_AS_FLOW)
 
 # the release's project checks on the ECO layout, each run whatever the others give
-eco-checks: $(ECO_LAYOUT)
+eco-checks: eco-views
 	mkdir -p $(ECO_DIR)/checks
 	status=0; \
-	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers $(ECO_AS_FLOW) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final $(ECO_AS_FLOW) FLOOR_REPORT_DIR=$(FLOW_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers check-floorplan-final sram-hold \
+	  $(ECO_AS_FLOW) || status=1; \
 	$(MAKE) --no-print-directory eco-spares || status=1; \
-	$(MAKE) --no-print-directory sram-hold $(ECO_AS_FLOW) || status=1; \
 	exit $$status
 
 eco-sim-checks: $(ECO_LAYOUT)
@@ -99,19 +108,34 @@ eco-sim-checks: $(ECO_LAYOUT)
 	  RESET_X_DIR=$(ECO_DIR)/checks/reset_x || status=1; \
 	exit $$status
 
-# hand-off views and reports of the ECO revision, and its port comparison in the sign-off timer
-# The hand-off rules call make again, which does not pass on the files taken as
-# they stand, so the release's stage files are linked into the ECO's folder: the
-# ECO layout is then newer than everything that the release flow would build it from.
+# hand-off of the ECO revision: the views, reports and pin orders of the release's rules,
+# the spare report with used and unused spares, the scan chain order and the mask change list
+ECO_REPORT_DIR = $(ECO_DIR)/views/reports
 eco-handoff: eco-views
-	for file in $(FLOW_DIR)/*; do \
-	  name=$$(basename $$file); \
-	  if [ -f $$file ] && [ ! -e $(ECO_FLOW_DIR)/$$name ]; then ln -s ../../flow/$$name $(ECO_FLOW_DIR)/$$name; fi; \
-	done
 	$(MAKE) --no-print-directory handoff $(ECO_AS_FLOW) IR_DIR=build/signoff/amv_eco2/ir
+	mkdir -p $(ECO_REPORT_DIR)
+	cp $(ECO_FLOW_DIR)/scan_chains.rpt $(ECO_REPORT_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory eco-mask-changes
 
-eco-signoff-timer-compare: $(ECO_LAYOUT)
+# mask layers whose shapes differ from release 2.0; the metal and via layers of the
+# router are the ones that a metal-only change may touch
+ECO_MASK_LAYERS = M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+eco-mask-changes: $(ECO_FLOW_DIR)/final.gds $(FLOW_DIR)/final.gds
+	mkdir -p $(ECO_REPORT_DIR)
+	python3 scripts/mask_changes.py $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow $(ECO_MASK_LAYERS) \
+	  --report $(ECO_REPORT_DIR)/mask_changes.txt > $(ECO_DIR)/mask_changes.log
+
+# a cell moved and a base layer changed must each fail
+eco-mask-changes-bad:
+	mkdir -p $(ECO_DIR) $(CHECK_DIR)
+	python3 tests/cases/mask_changes_bad.py --out $(ECO_DIR)/mask_bad
+	$(call expect_failure,python3 scripts/mask_changes.py $(ECO_DIR)/mask_bad/before.gds $(ECO_DIR)/mask_bad/after.gds \
+	  --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --allow $(ECO_MASK_LAYERS) \
+	  --report $(ECO_DIR)/mask_bad/report.txt,tests/cases/mask_changes_bad.expected)
+	@echo "the mask change list fails on the bad pair as expected"
+
+eco-signoff-timer-compare: eco-views
 	$(MAKE) --no-print-directory signoff-timer-compare $(ECO_AS_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) \
 	  SIGNOFF_COMPARE_DIR=$(ECO_DIR)/signoff_compare
 

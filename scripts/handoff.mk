@@ -41,7 +41,8 @@ IR_NOMINAL_VSS = 0
 IR_REPORTS = $(foreach rail,$(IR_RAILS),$(REPORT_DIR)/ir_$(rail).txt $(REPORT_DIR)/ir_$(rail).png)
 CLOCK_LAYER_REPORT = $(REPORT_DIR)/clock_layers.txt
 
-handoff-reports: $(TIMING_REPORTS) $(TRANSITION_REPORTS) $(IR_REPORTS) $(CLOCK_LAYER_REPORT) spare-report
+SPARE_REPORT_RULE ?= spare-report
+handoff-reports: $(TIMING_REPORTS) $(TRANSITION_REPORTS) $(IR_REPORTS) $(CLOCK_LAYER_REPORT) $(SPARE_REPORT_RULE)
 
 # one session a mode and corner: $(call report_session,mode,corner,timing report,transition report)
 report_session = mkdir -p $(REPORT_DIR) && \

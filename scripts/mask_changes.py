@@ -25,6 +25,8 @@ def cell_digest(layout, cell, index):
     digest = hashlib.sha256()
     shapes = sorted(str(shape.polygon if shape.is_polygon() or shape.is_box() or shape.is_path() else shape)
                     for shape in cell.shapes(index).each())
+    if not shapes:
+        return "", 0
     for text in shapes:
         digest.update(text.encode())
     return digest.hexdigest(), len(shapes)
@@ -68,7 +70,7 @@ def main():
     before_places = placements(before, before_top)
     after_places = placements(after, after_top)
     if before_places != after_places:
-        changed = len(set(before_places) ^ set(after_places))
+        changed = max(len(set(before_places) - set(after_places)), len(set(after_places) - set(before_places)))
         failures.append(f"{changed} cell placements differ")
     lines.append(f"cell placements: {len(before_places)} and {len(after_places)}, "
                  f"{'the same' if before_places == after_places else 'different'}")
