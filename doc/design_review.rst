@@ -338,3 +338,30 @@ The review also named margins that were thin in the plan and were to be watched 
      - pass (utilization 59.8% with fill left out, 16 chains)
      - pass (utilization 59.8% with fill left out, 16 chains)
      - ``make check-floorplan-final``
+
+Release 2.1: metal-only ECO 2
+-----------------------------
+
+The change of release 2.1 (Peppermint-AMV interface, Output wait, and Peppermint-AMV specification, Metal-only ECO 2) was reviewed from the requirements, the interface change and the edit list alone, before the ECO stage was run on a rebuilt database. The edit list changed twice during the review, and each version was worked through: the pin edits were applied to a copy of the routed database of release 2.0 and timed at each corner, with placement estimates for the new wires, and the logic of every edited net was evaluated exhaustively from the cells' functions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The first list clocks the register from ``clknet_leaf_55_core_clk``, which drives seven clock gates and no flop. The register is then clocked one gate earlier than its scan successor ``u_field.fo_data[227]``, whose scan input misses hold at FF by 9.3 ps in both modes.
+     - serious
+     - The query that chooses the edit takes as leaf nets only nets of the clock tree that drive flops and no buffer, inverter or clock gate, and picks the one whose nearest flop is nearest. The register moved to ``spare_063_14`` on ``clknet_leaf_117_core_clk``. The ECO stage repeats the query on the rebuilt database and stops if it differs from the list.
+     - ECO stage on every build; sign-off hold in runs ``x3`` and ``r14``
+   * - In the second list the register's scan input is fed straight from ``u_writeback.reference_word[5]``, whose gated clock arrives about 31 ps ahead of the register's leaf clock at FF. Hold at that input is +0.5 to -5.7 ps, depending on how the new clock branch is modelled, and +0.6 ps on the routed ECO (run ``x2``).
+     - moderate
+     - The link passes the nearest BUFx2 of the register's cluster (``spare_063_12``).
+     - runs ``x3`` and ``r14``
+   * - Hold figures of the edit taken with the parasitics of release 2.0 are optimistic by up to 12 ps, because that file has no wire to a new pin and the timer puts the pin at its net's driver.
+     - moderate
+     - Every figure of release 2.1 comes from the sign-off's own extraction of the routed ECO layout. The review's estimates are used only to choose the edit.
+     - runs ``x2``, ``x3`` and ``r14``
+
+The review found the rest of the third list correct and worked these cases through it: the drivers and loads of the nine joined nets, every pin on the net that the list names, and the spares' cells, origins and orientations; the register's next state (``fo_valid`` and not ``fo_ready``, outside core reset) and the two decodes of the read multiplexer, exhaustively; read data bit 3 (``output_wait`` only on a ``STATUS`` read outside register reset, unchanged for every other register) and the full ``ID`` of 0x414D5603; the polarities of the register's inverted output, three buffers and the inverter; a read of ``STATUS`` in the cycle in which ``fo_ready`` rises, a core reset and a register reset during a stall; setup of the ``core_clk`` to ``cfg_clk`` path (716 ps at SS, estimated) and its hold (+83 ps at FF); the slew of the long wire (37.5 ps at SS, estimated); the clock slew, insertion delay and spread of the leaf net with the new pin (41.4 ps, 286.6 ps and 48 ps at SS, estimated); the tie nets, each still driven by its tie cell with loads left; and the chain order, with chain 12 at 666 flops and one more inverting stage. The review also noted that the three parasitic views of release 2.0 are identical, because the kit gives one set of wire values for every corner.

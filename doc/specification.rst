@@ -757,6 +757,59 @@ Functional ECO 1
 
 Release 2.0 is synthesized and laid out from RTL that contains the discard of CUs outside the picture. Release 1.3 had added that change as functional ECO 1 on the routed database of release 1.2 (commit ed74e9c), with the RTL of release 1.2 left as it was. The changed RTL was synthesized and compared with the netlist of release 1.2 register by register, and the fan-in cones of the changed registers were copied into the routed database. That layout had no spare cells, so the new cells were placed in free sites near their loads and their nets were routed on every layer, base layers included (an all-layer ECO), with every existing cell held in place. New flops were scan flops on the nearest chain of their clock domain and joined the clock tree at existing leaf nets. The ECO had its own sign-off configuration, with the limits of Physical targets unchanged.
 
+Metal-only ECO 2
+~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``STATUS.output_wait`` and the ``ID`` value 0x414D5603 (Peppermint-AMV interface, Output wait) to the routed database of release 2.0 by an edit of the metal and via layers alone. The RTL, testbench and flow of release 2.0 stay as they are. The RTL change is a patch that make applies to a copy, and the layout change is the edit list eco/edits.txt, which a scripted stage applies to the rebuilt database of release 2.0. Every cell, with its place and orientation, fill and taps, stays where it is. Nine spares are used, and 22 nets are changed or new.
+
+The new logic needs no gate at the field output. The field already computes ``fo_valid`` high, ``fo_ready`` low and the core out of reset, which is exactly the register's next state, for the load enable of its output flops. That net (``_019657_``) lies at the field's output control near (209.6, 26.9) um, where ``fo_ready`` arrives after some 200 um of buffered wire from its pin at the south-west corner. The read side needs no new decode either. The read multiplexer of release 2.0 already has a net for "the read address is not ``STATUS``" (``_032785_``) and one for "the read address is ``ID`` and the register domain is out of reset" (``_032824_``). The nets were found by simulating the routed netlist on random register states and comparing each net with the wanted functions.
+
+.. list-table:: spares of the edit
+   :header-rows: 1
+
+   * - spare
+     - cell, origin (um)
+     - function
+     - why this spare
+   * - ``spare_063_14``
+     - SDFHx1, (197.37, 27.54)
+     - the ``output_wait`` register
+     - the spare flop nearest to the pins of the net that it samples, 12 um away, so the input path from ``fo_ready`` keeps its margin
+   * - ``spare_063_12``
+     - BUFx2, (196.72, 27.54)
+     - delay on the register's scan input
+     - the register's leaf clock arrives about 33 ps after the gated clock of its chain predecessor at FF, which left +0.6 ps of hold (run ``x2``); the nearest BUFx2 adds the delay
+   * - ``spare_063_13``
+     - BUFx4, (196.99, 27.54)
+     - drives the wire to the register block
+     - in the register's own cluster, so the register's x1 output drives only a short stub and the scan successor
+   * - ``spare_014_13``, ``spare_024_13``
+     - BUFx4, (204.61, 60.75) and (204.61, 108.81)
+     - repeaters of that wire
+     - the BUFx4 nearest to each point that splits the 116 um from the first repeater to the inverter into segments of at most 50 um
+   * - ``spare_036_9``
+     - INVx1, (206.66, 139.86)
+     - ``output_wait`` in true polarity at the read multiplexer
+     - the register drives its inverted output, and this is the inverter nearest to the gate that it feeds
+   * - ``spare_036_8``
+     - NOR2x1, (206.33, 139.86)
+     - a ``STATUS`` read outside register reset
+     - nearest to the bit 3 gate, its only load
+   * - ``spare_036_5``
+     - AO21x1, (205.31, 139.86)
+     - read data bit 3 of release 2.0, or ``output_wait`` on a ``STATUS`` read
+     - nearest to the pins of the bit 3 net that it extends, ahead of that bit's two hold buffers, so the new paths keep their delay
+   * - ``spare_036_4``
+     - OR2x2, (204.98, 139.86)
+     - read data bit 0 of release 2.0, or 1 on an ``ID`` read
+     - nearest to the pins of the bit 0 net that it extends, also ahead of the hold buffers
+
+The register joins the nearest ``core_clk`` leaf net that drives flops and no clock gate, ``clknet_leaf_117_core_clk``, whose nearest flop is 11 um away. The leaf nets around the register drive clock gates only, and a register hung on such a net would be clocked ahead of every flop around it. The register takes the ``scan_en`` net of its chain successor and enters chain 12 ahead of ``u_writeback.reference_word[4]``, the nearest chain flop, so that chain grows from 665 to 666 flops. The byp_clk chains of 769 and 770 flops remain the longest. The register's inverted output inverts the rest of chain 12, which the scan shift check follows through the netlist.
+
+The register is launched by ``core_clk`` and read by ``cfg_clk``, which has its rising edges aligned, so the path has one ``core_clk`` period less 55 ps of uncertainty, crossing the block from the field output to the register block at the north edge. Its wire runs about 130 um, repeated every 50 um or less, for a slew of at most 37.5 ps at SS in the estimate of the design review against the 90 ps data limit. In run ``x2`` it met setup with 719 ps at SS. Its capture flop, read data bit 3, is clock-gated, and the new gate sits ahead of that bit's hold buffers.
+
+The changed nets are routed in a session of their own, with every other wire held as fixed special wiring, and their wiring is put back into the patched DEF. Routing them in the full database let the router rip up and move neighbours, and the first trial ended with 1,772 violations (run ``x1``). The spare check holds every spare to its place and cell of release 2.0, the used spares to the edit list and the unused ones to their ties. The three BUFx4 used leave one hole in the BUFx4 reach: 1,108 cells between (193.7, 49.0) and (211.2, 77.6) um are now up to 37.1 um from an unused BUFx4, against the 30 um of the spare plan.
+
 Timing budget
 ~~~~~~~~~~~~~
 
