@@ -48,11 +48,17 @@ if sorted(chains) != list(range(args.count)):
 if failures:
     stop()
 
-# every scan flop in some chain; spare flops for metal-only ECOs are tied off and on none
+# every scan flop in some chain; unused spare flops for metal-only ECOs have their
+# clock on the cluster's tie net and are on none, while a spare flop that an ECO uses counts
 if args.netlist and args.clock == "all":
     with open(args.netlist) as handle:
-        instances = re.findall(r"^\s*SDF\w+\s+(\S+)", handle.read(), re.M)
-    spares = sum(1 for name in instances if re.fullmatch(r"spare_\d{3}_\d+", name))
+        instances = re.findall(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", handle.read(), re.M | re.S)
+    spares = 0
+    for name, pins in instances:
+        spare = re.fullmatch(r"(spare_\d{3})_\d+", name)
+        clock = re.search(r"\.CLK\(\s*(\S+?)\s*\)", pins)
+        if spare and clock and clock.group(1) == spare.group(1) + "_tie_lo":
+            spares += 1
     flops = len(instances) - spares
     listed = sum(chain["length"] for chain in chains.values())
     if flops != listed:
@@ -140,7 +146,7 @@ lines += [f"{index:>5} {clock:8} {length:>8} {delay:>8} {polarity:8} {result}"
           for index, clock, length, delay, polarity, result in rows]
 lines.append(f"{cycles} shift cycles, clocks running: {args.clock}")
 if args.netlist and args.clock == "all":
-    lines.append(f"{flops} scan flops in the netlist, {spares} spare flops left out")
+    lines.append(f"{flops} scan flops in the netlist, {spares} unused spare flops left out")
 print("\n".join(lines))
 if args.summary:
     with open(args.summary, "w") as handle:
