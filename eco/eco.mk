@@ -85,6 +85,7 @@ ECO_AS_FLOW = FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_DIR)/views CHECK_DIR=$(EC
 eco-links: $(ECO_LAYOUT)
 	for file in $(FLOW_DIR)/*; do \
 	  name=$$(basename $$file); \
+	  case $$name in *.png) continue;; esac; \
 	  if [ -f $$file ] && [ ! -e $(ECO_FLOW_DIR)/$$name ]; then ln -s $(abspath $$file) $(ECO_FLOW_DIR)/$$name; fi; \
 	done
 
@@ -140,12 +141,9 @@ eco-signoff-timer-compare: eco-views
 	  SIGNOFF_COMPARE_DIR=$(ECO_DIR)/signoff_compare
 
 # small picture of the ECO layout with the spares that the edit list uses
-eco-picture: $(ECO_FLOW_DIR)/picture.png
-$(ECO_FLOW_DIR)/used_spares.txt: $(ECO_EDITS)
-	mkdir -p $(ECO_FLOW_DIR)
-	awk '$$1 == "use" {print $$2}' $< > $@
-$(ECO_FLOW_DIR)/picture.png: scripts/layout_picture.py $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/used_spares.txt
-	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ --mark $(ECO_FLOW_DIR)/used_spares.txt $(ECO_FLOW_DIR)/final.def
+eco-picture: $(ECO_DIR)/picture.png
+$(ECO_DIR)/picture.png: scripts/layout_picture.py $(ECO_FLOW_DIR)/final.def $(ECO_EDITS)
+	python3 scripts/layout_picture.py $(CHECK_LEF) --png $@ --mark $(ECO_EDITS) --mark-size 3 $(ECO_FLOW_DIR)/final.def
 
 # Spare rules of the ECO layout: the spares of release 2.0 in place, the used ones
 # exactly those of the edit list, and the others tied as in release 2.0. The layouts

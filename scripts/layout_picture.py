@@ -17,8 +17,9 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--scale", type=float, default=2.0, help="pixels a um")
 parser.add_argument("--layers", default="M6,M7", help="layers of the clock trunk")
-parser.add_argument("--mark", help="cell list whose 'added' cells are drawn in red")
+parser.add_argument("--mark", help="cell list or ECO edit list whose 'added' or 'use' cells are drawn in red")
 parser.add_argument("--mark-prefix", help="cells whose name starts so are drawn in red")
+parser.add_argument("--mark-size", type=int, default=1, help="half width in pixels of the square drawn at a marked cell")
 args = parser.parse_args()
 
 marked = set()
@@ -26,10 +27,10 @@ if args.mark:
     with open(args.mark) as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 2 and words[0] == "added":
+            if len(words) >= 2 and words[0] in ("added", "use"):
                 marked.add(words[1])
     if not marked:
-        sys.exit("layout picture: no added cells in %s" % args.mark)
+        sys.exit("layout picture: no added or used cells in %s" % args.mark)
 
 masters = read_lef(args.lef)
 trunk_layers = set(args.layers.split(","))
@@ -125,7 +126,8 @@ for x0, y0, x1, y1 in trunk:
     image[bottom:top + 1, left:right + 1] = TRUNK
 for x, y in marks:
     column, row = int((x - die[0]) * scale), int((y - die[1]) * scale)
-    image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = MARK
+    size = args.mark_size
+    image[max(0, row - size):row + size + 1, max(0, column - size):column + size + 1] = MARK
 if args.mark and len(marks) != len(marked):
     sys.exit("layout picture: %d of the %d marked cells are not placed in %s" % (len(marked) - len(marks), len(marked), args.def_file))
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = DIE
