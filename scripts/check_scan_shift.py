@@ -49,15 +49,16 @@ if failures:
     stop()
 
 # every scan flop in some chain; unused spare flops for metal-only ECOs have their
-# clock on the cluster's tie net and are on none, while a spare flop that an ECO uses counts
+# clock on a tie cell and are on none, while a spare flop that an ECO clocks counts
 if args.netlist and args.clock == "all":
     with open(args.netlist) as handle:
-        instances = re.findall(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", handle.read(), re.M | re.S)
+        text = handle.read()
+    instances = re.findall(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+    tie_nets = set(re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s*\(\s*\.[LH]\(\s*(\S+?)\s*\)", text, re.M))
     spares = 0
     for name, pins in instances:
-        spare = re.fullmatch(r"(spare_\d{3})_\d+", name)
         clock = re.search(r"\.CLK\(\s*(\S+?)\s*\)", pins)
-        if spare and clock and clock.group(1) == spare.group(1) + "_tie_lo":
+        if re.fullmatch(r"spare_\d{3}_\d+", name) and clock and clock.group(1) in tie_nets:
             spares += 1
     flops = len(instances) - spares
     listed = sum(chain["length"] for chain in chains.values())
