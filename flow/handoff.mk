@@ -62,19 +62,52 @@ $(VIEWS_DIR)/long_life.tcl: constraints/long_life.tcl
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# $(call view_session,script,log,environment), one corner a session
-view_session = mkdir -p $(VIEW_CHECK_DIR) && $(3) $(PNR) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+# $(call view_session,script,log,environment[,program]), one corner a session, in the router unless named
+view_session = mkdir -p $(VIEW_CHECK_DIR) && $(3) $(or $(4),$(PNR)) flow/$(1).tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 # $(call arrival_env,mode,corner,project sdc)
 arrival_env = FLOW_BUILD=$(abspath $(FLOW_DIR)) SPEF=$(abspath $(VIEWS_DIR)/amv_$(2).spef) SDC=$(abspath $(3)) MODE=$(1) CORNER=$(2) \
+  REFERENCE=$(abspath $(VIEW_CHECK_DIR)/reference_$(1)_$(2).txt) PROJECT_SDC=$(abspath $(VIEW_CHECK_DIR)/project_$(1)_$(2).sdc) \
   ARRIVAL=$(abspath $(VIEW_CHECK_DIR)/arrival_$(1)_$(2).txt) PORTS=$(abspath $(VIEW_CHECK_DIR)/project_$(1)_$(2).rpt)
 
+# Each clock gate of the kit has a falling arc from CLK to GCLK under the condition
+# ENA + !ENA * SE beside its plain arc. Once scan_en holds SE at 1, that condition
+# is always true and the timer that the sign-off runs drops the plain arc, so no
+# rising edge passes a gate in shift and the gated registers leave the mean. The
+# reference step reads the sequential libraries without that condition, as the
+# sign-off does.
+GATE_LIBERTY_DIR = $(VIEW_CHECK_DIR)/liberty
+GATE_LIBERTY_SOURCES = $(foreach vt,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_*_nldm_2*.lib))
+GATE_LIBERTIES = $(addprefix $(GATE_LIBERTY_DIR)/,$(notdir $(GATE_LIBERTY_SOURCES)))
+
+$(GATE_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(GATE_LIBERTY_DIR)
+	sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d;}' $< > $@.tmp
+	gates=$$(grep -c 'clock_gate_out_pin : true' $<); removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.tmp) )); \
+	  test $$removed -eq $$gates || { echo "$@: $$removed conditions taken off $$gates clock gates"; exit 1; }
+	mv $@.tmp $@
+
+# The reference registers and their arrivals come from the timer that the sign-off
+# runs, on the routed DEF; the reconvergence credits and the port slacks under the
+# project constraints, with those registers named, from the router's timer.
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/reference_$(mode)_$(corner).txt))
+
+$(VIEW_CHECK_DIR)/reference_func_%.txt: flow/handoff_sdc.tcl flow/port_timing.tcl $(GATE_LIBERTIES) \
+  $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef $(FUNC_SDC) constraints/long_life.tcl
+	$(call view_session,handoff_sdc,$(@:.txt=.log),$(call arrival_env,func,$*,$(FUNC_SDC)) STEP=reference \
+	  GATE_LIBERTY_DIR=$(abspath $(GATE_LIBERTY_DIR)),$(OPENROAD))
+
+$(VIEW_CHECK_DIR)/reference_shift_%.txt: flow/handoff_sdc.tcl flow/port_timing.tcl $(GATE_LIBERTIES) \
+  $(FLOW_DIR)/final.def $(VIEWS_DIR)/amv_%.spef constraints/amv_shift.sdc constraints/long_life.tcl
+	$(call view_session,handoff_sdc,$(@:.txt=.log),$(call arrival_env,shift,$*,constraints/amv_shift.sdc) STEP=reference \
+	  GATE_LIBERTY_DIR=$(abspath $(GATE_LIBERTY_DIR)),$(OPENROAD))
+
 $(VIEW_CHECK_DIR)/arrival_func_%.txt $(VIEW_CHECK_DIR)/project_func_%.rpt: flow/handoff_sdc.tcl flow/port_timing.tcl \
-  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef $(FUNC_SDC) constraints/long_life.tcl
-	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_func_$*.log,$(call arrival_env,func,$*,$(FUNC_SDC)))
+  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef $(FUNC_SDC) constraints/long_life.tcl $(VIEW_CHECK_DIR)/reference_func_%.txt
+	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_func_$*.log,$(call arrival_env,func,$*,$(FUNC_SDC)) STEP=arrival)
 
 $(VIEW_CHECK_DIR)/arrival_shift_%.txt $(VIEW_CHECK_DIR)/project_shift_%.rpt: flow/handoff_sdc.tcl flow/port_timing.tcl \
-  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef constraints/amv_shift.sdc constraints/long_life.tcl
-	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_shift_$*.log,$(call arrival_env,shift,$*,constraints/amv_shift.sdc))
+  $(FLOW_DIR)/final.odb $(VIEWS_DIR)/amv_%.spef constraints/amv_shift.sdc constraints/long_life.tcl $(VIEW_CHECK_DIR)/reference_shift_%.txt
+	$(call view_session,handoff_sdc,$(VIEW_CHECK_DIR)/arrival_shift_$*.log,$(call arrival_env,shift,$*,constraints/amv_shift.sdc) STEP=arrival)
 
 $(VIEW_CHECK_DIR)/final.odb.sha256: $(FLOW_DIR)/final.odb
 	mkdir -p $(VIEW_CHECK_DIR)

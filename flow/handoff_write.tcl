@@ -97,7 +97,8 @@ set_propagated_clock \[all_clocks\]
 # Mean clock arrival at the registers by corner, in ps, measured on the routed
 # database. early and late give the arrival at the register nearest that mean,
 # from the mean, and credit the clock reconvergence pessimism that output paths
-# get back on the tree that they share with that register.
+# get back on the tree that they share with that register, each rounded to
+# 0.001 ps on the strict side.
 # Inputs launch at the late arrival for setup and at the early one for hold.
 # Outputs are captured at the early arrival plus the credit for setup, and at
 # the late arrival less the credit for hold. The corner is the role that

@@ -1,10 +1,15 @@
-# kit libraries of one corner, LVT first as in the flow, macros last
-proc read_corner_libraries {corner} {
+# kit libraries of one corner, LVT first as in the flow, macros last, with the
+# sequential ones from sequential_dir where it is given
+proc read_corner_libraries {corner {sequential_dir ""}} {
   global platform_dir macro_masters
   set libraries [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${libraries}_nldm_2*.lib*] {
+      set dir $platform_dir/lib/NLDM
+      if {$group eq "SEQ" && $sequential_dir ne ""} {
+        set dir $sequential_dir
+      }
+      foreach lib [glob $dir/asap7sc7p5t_${group}_${vt}_${libraries}_nldm_2*.lib*] {
         read_liberty $lib
       }
     }
@@ -12,6 +17,19 @@ proc read_corner_libraries {corner} {
   foreach master $macro_masters {
     read_liberty $platform_dir/lib/NLDM/$master.lib
   }
+}
+
+# routed design from its DEF, with the kit's and the macros' LEF
+proc read_routed_design {def} {
+  global tech_lef cell_lefs platform_dir macro_masters
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_def $def
 }
 
 # Worst setup and hold path at each port, as {port direction setup hold}, where each check

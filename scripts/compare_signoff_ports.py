@@ -56,6 +56,7 @@ def main():
 
     lines = ["mode corner interface direction check ports min_ps max_ps (project less hand-off)"]
     failures = []
+    extreme_lines = []
     compared = 0
     for mode in args.modes:
         for corner in args.corners:
@@ -69,6 +70,7 @@ def main():
             directions, project = read_ports(project_tsv)
             _, handoff = read_ports(handoff_tsv)
             groups = {}
+            extremes = []
             for key in sorted(set(project) | set(handoff)):
                 port, check = key
                 if key not in project or key not in handoff:
@@ -77,6 +79,7 @@ def main():
                 difference = (project[key] - handoff[key]) * 1000.0
                 direction = directions[port]
                 groups.setdefault((interface(port), direction, check), []).append(difference)
+                extremes.append((difference, port, check))
                 # the hand-off SDC may be stricter at an output, never looser, and must agree at an input
                 if direction == "input" and abs(difference) > args.tolerance:
                     failures.append(f"FAIL {mode} {corner}: input {port} {check} differs by {difference:.1f} ps")
@@ -85,8 +88,14 @@ def main():
                 compared += 1
             for (name, direction, check), values in sorted(groups.items()):
                 lines.append(f"{mode} {corner} {name} {direction} {check} {len(values)} {min(values):.1f} {max(values):.1f}")
+            # a negative difference means more slack under the hand-off SDC, so it is the looser there
+            if extremes:
+                loosest, strictest = min(extremes), max(extremes)
+                extreme_lines.append(f"{mode} {corner} loosest {loosest[1]} {loosest[2]} {loosest[0]:+.3f} ps, "
+                                     f"strictest {strictest[1]} {strictest[2]} {strictest[0]:+.3f} ps")
     if compared == 0 and not failures:
         failures.append("FAIL: no port was compared")
+    lines.extend(extreme_lines)
     lines.extend(failures)
     lines.append(f"{compared} port checks compared, {len(failures)} failed")
     with open(args.summary, "w") as handle:

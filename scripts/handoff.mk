@@ -130,7 +130,7 @@ handoff-reports-bad:
 SIGNOFF_COMPARE_DIR = build/signoff_compare
 
 .PHONY: signoff-timer-compare
-signoff-timer-compare: $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc
+signoff-timer-compare: $(VIEWS_DIR)/amv_func.sdc $(VIEWS_DIR)/amv_shift.sdc $(VIEWS_DIR)/long_life.tcl
 	mkdir -p $(SIGNOFF_COMPARE_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only slack --out $(SIGNOFF_COMPARE_DIR)/project > $(SIGNOFF_COMPARE_DIR)/project.log 2>&1; \
 	  echo "project constraints: exit $$?"; tail -3 $(SIGNOFF_COMPARE_DIR)/project.log
