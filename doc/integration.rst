@@ -459,6 +459,17 @@ Spare cells
 
 From release 2.0 the block holds 1,296 spare cells in 72 clusters for metal-only ECOs (Peppermint-AMV specification, Spare cells). Each cluster has two AO32, one each of OA332, AND2, OR2, AO21, OA21, NAND2 and NOR2, two inverters, three buffers, one scan flop, a tie-high and a tie-low cell, and a tie-low cell that ties every spare input of the cluster. Every logic cell has a cluster within 30 um. The spares are part of the netlist, GDS and LEF obstructions of the views, but drive nothing, and the spare flops have their clock tied off, so they add no clock pin load, no timing arc and no scan cell. ``reports/spares.txt`` lists each one. A later metal-only ECO uses them in place and leaves the base layers of the block unchanged, so the SoC's base-layer masks stay valid for the block.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the register bit ``STATUS.output_wait`` and the ``ID`` value 0x414D5603 (Peppermint-AMV interface, Output wait and Revisions), made on the routed database of release 2.0 with nine of its spare cells and new wiring on M1 to M7 alone (Peppermint-AMV specification, Metal-only ECO 2). Against release 2.0 an integrator sees:
+
+- ``STATUS`` bit 3 reports whether the field output refused a beat at the ``core_clk`` edge one cycle before the read, so bring-up software can tell a block that motion compensation holds up from one that has stopped inside. ``ID`` reads 0x414D5603. Nothing else changes at the ports and registers: pins, pin order, outline, port budgets and the function of every other register are those of release 2.0.
+- The base layers are those of release 2.0, so the SoC's masks below M1 stay valid. ``reports/mask_changes.txt`` lists, layer by layer, the shapes that differ from the GDS of release 2.0: M1 to M7 and V1 to V6 change, and no cell is added, removed, moved or resized.
+- Scan chain 12 is one flop longer (666 flops) and gains one inverting stage, so its ``scan_out`` is inverted against release 2.0 for the same shifted data, and test patterns for that chain must be generated again from ``reports/scan_chains.txt``. The chain order report lists the first and last flop and the length of every chain.
+- ``reports/spares.txt`` lists the spares that release 2.1 uses, with their role and nets, and the spares left. Three of the 72 BUFx4 spares are used, which leaves 1,108 cells between (193.7, 49.0) and (211.2, 77.6) um up to 37.1 um from an unused BUFx4, beyond the 30 um of the spare plan. Every other spare type still reaches every cell within 30 um.
+- Every view is written again from the ECO's routed database, and the SDCs carry the clock-arrival offsets measured on it. The views of release 2.0 must not be mixed with those of release 2.1.
+
 Release 2.0
 -----------
 
