@@ -96,8 +96,10 @@ eco-views: eco-links
 eco-checks: eco-views
 	mkdir -p $(ECO_DIR)/checks
 	status=0; \
-	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers check-floorplan-final sram-hold \
-	  $(ECO_AS_FLOW) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree check-cells check-clock-layers sram-hold $(ECO_AS_FLOW) || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_FLOW_DIR)/final.def --settings $(FLOW_SETTINGS) --floorplan $(FLOW_DIR)/floorplan.rpt \
+	  --used-spares $(ECO_EDITS) || status=1; \
+	$(CHECK_OUTLINE) $(ECO_FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco-spares || status=1; \
 	exit $$status
 

@@ -141,6 +141,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="report of the floorplan stage")
+    parser.add_argument("--used-spares", help="ECO edit list whose 'use' spares are cells of the design")
     args = parser.parse_args()
 
     settings = read_settings(args.settings, [
@@ -515,13 +516,23 @@ def main():
         chains += 1
     if chains != int(settings["scan_chains"][0]):
         fail("%d scan chains, not %s" % (chains, settings["scan_chains"][0]))
+    # a spare flop that an ECO uses is a register of the design, on a chain like any other
+    used_spares = set()
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "use":
+                    used_spares.add(words[1])
+        if not used_spares:
+            fail("the edit list %s uses no spare" % args.used_spares)
     flops = 0
     spare_flops = 0
     for name, comp in design["components"].items():
         pins = masters[comp["master"]]["pins"]
         if "CLK" not in pins or "D" not in pins:
             continue
-        if is_spare(name):
+        if is_spare(name) and name not in used_spares:
             spare_flops += 1
             if name in on_chain:
                 fail("spare flop %s is on chain %d" % (name, on_chain[name]))
