@@ -66,11 +66,13 @@ The hand-off SDC is ``amv_func.sdc`` for the functional mode and ``amv_shift.sdc
 
 The corner is selected as in ``long_life.tcl``, by ``SIGNOFF_ROLE`` where it is set and otherwise by ``CORNER_ROLE``, each as a global Tcl variable or in the environment, with the value ``slow``, ``typical`` or ``fast``. The SDC picks its row of offsets from the same role.
 
-For each mode, corner and clock, the routed database is timed with its SPEF and the block's constraints, and four figures are measured:
+For each mode, corner and clock, the routed design is timed with its SPEF and the block's constraints, first in the open timer that the sign-off command runs and then in the router's timer, and four figures are measured:
 
-* ``mean``, the mean clock arrival at the clock's registers, each register taken midway between its early and late arrival. Macros and clock gates are not counted.
-* ``early`` and ``late``, the early and late arrival at the register nearest that mean, less the mean.
-* ``credit``, the least clock reconvergence pessimism that the block's constraints remove from an output path of the clock. It stands for the part of the tree that every launching register shares with the reference register.
+* ``mean``, the mean clock arrival at the clock's registers, each register taken midway between its early and late arrival. Macros and clock gates are not counted. It is read in the sign-off's timer, whose choice of reference register the hand-off SDC must follow.
+* ``early`` and ``late``, the early and late arrival at the register nearest that mean, less the mean, also read in the sign-off's timer. The registers nearest the mean lie within hundredths of a picosecond of it but differ by several picoseconds in their spread, so a register chosen by another timer gave the hand-off SDC of release 2.0 inputs 2.3 ps looser than the sign-off's reading (run t1).
+* ``credit``, the least clock reconvergence pessimism that the block's constraints remove from an output path of the clock, read in the router's timer with the same reference register and held within that register's early-to-late spread. It stands for the part of the tree that every launching register shares with the reference register.
+
+The arrivals and the credit are rounded to 0.001 ps on the strict side.
 
 The budgets enter the SDC as follows, where ``budget`` is the figure of the port table above:
 
@@ -88,7 +90,7 @@ The budgets enter the SDC as follows, where ``budget`` is the figure of the port
    * - ``set_output_delay -min``
      - credit - mean - late
 
-The offsets of the functional mode, measured on the routed design of run r13 (release 2.0), in ps:
+The offsets of the functional mode of release 2.1, measured on the routed ECO layout of run r14, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -101,64 +103,64 @@ The offsets of the functional mode, measured on the routed design of run r13 (re
      - credit
    * - slow
      - ``core_clk``
-     - 251.272
-     - -25.578
-     - 25.580
+     - 251.379
+     - -25.067
+     - 25.067
      - 16.771
    * - slow
      - ``cfg_clk``
-     - 258.989
-     - -23.899
-     - 24.091
-     - 34.450
+     - 259.009
+     - -23.906
+     - 24.099
+     - 34.451
    * - slow
      - ``byp_clk``
-     - 201.449
-     - -20.650
-     - 20.657
-     - 16.302
+     - 201.500
+     - -20.656
+     - 20.654
+     - 16.301
    * - typical
      - ``core_clk``
-     - 184.114
-     - -15.260
-     - 15.260
+     - 184.198
+     - -14.190
+     - 14.189
      - 9.060
    * - typical
      - ``cfg_clk``
-     - 189.305
-     - -12.474
-     - 12.241
+     - 189.328
+     - -12.471
+     - 12.237
      - 17.659
    * - typical
      - ``byp_clk``
-     - 151.860
-     - -11.754
-     - 11.751
+     - 151.841
+     - -11.752
+     - 11.752
      - 9.372
    * - fast
      - ``core_clk``
-     - 152.360
-     - -14.566
-     - 14.567
-     - 8.556
+     - 152.436
+     - -13.990
+     - 13.988
+     - 8.555
    * - fast
      - ``cfg_clk``
-     - 155.357
-     - -12.519
-     - 12.524
+     - 155.376
+     - -12.525
+     - 12.530
      - 17.834
    * - fast
      - ``byp_clk``
-     - 128.454
-     - -11.418
-     - 11.417
+     - 128.441
+     - -11.304
+     - 11.303
      - 9.089
 
 The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
 
 ``make handoff`` times every port under both SDCs on the routed design, in the router's timer with the hand-off SPEF, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. This is the cause of the difference: the block's constraints time an output against a register's clock pin and so remove the pessimism of the tree that the two paths share (reconvergence credit), while the hand-off SDC gives the budget as a number that a timer can read without the block's netlist, with the least credit of the clock, which holds for every output. Giving each output its own credit would make the hand-off SDC optimistic for any output whose launch register changes in a later layout, so the hand-off SDC stays the stricter. In run r10 outputs were lower by up to 10.9 ps for ``byp_clk`` and ``core_clk`` and 14.0 ps for ``cfg_clk`` in the functional mode, and by 28.0 ps for ``core_clk`` in shift. In the functional mode the worst output slack of a clock is at most 6.2 ps lower (``core_clk`` setup at the fast corner); in shift it is 18.0 ps lower for ``core_clk``, against slacks of several nanoseconds. The spreads move from run to run (run r9: 17.9 ps for ``byp_clk``, 14.0 ps for ``cfg_clk``, 27.8 ps for ``core_clk`` in shift), because the reference registers change with the tree and its wiring. The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
 
-The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. ``make signoff-timer-compare`` runs the sign-off command's slack check twice on the routed design, under the block's constraints and under the hand-off SDCs, and compares every port at each mode and corner (runs/r13_signoff_ports.txt for release 2.0, runs/r10_signoff_ports.txt for release 1.2). On run r13, 750 of the 19,572 port checks failed the other way: every ``core_clk`` input at the slow corner, in both modes, had 2.3 ps more slack under the hand-off SDC than under the block's constraints (0.9 ps at the typical corner), so the hand-off SDC is the looser at these inputs, and the miss is listed as open. Outputs had 13.5 to 36.7 ps more slack under the block's constraints at the slow corner. On run r10, 750 of the 19,572 port checks failed: every ``core_clk`` input at the slow corner, in both modes, had 1.2 ps (setup) to 1.4 ps (hold) less slack under the hand-off SDC, against the comparison's 1 ps. The router's timer, which measures the offsets, puts the mean ``core_clk`` arrival 0.07 ps earlier than the sign-off timer on the same SPEF and so takes another reference register, whose early and late arrivals lie 1.3 ps further from the mean. The hand-off SDC is therefore the stricter at these inputs, and the miss is listed as open. The other inputs agreed within 0.8 ps. Outputs had 7.8 to 35.3 ps more slack under the block's constraints in the functional mode (``cfg_clk`` 7.8 to 14.2, ``byp_clk`` 10.7 to 25.8, ``core_clk`` 19.0 to 35.3 ps) and up to 53.3 ps in shift, so the hand-off SDC is the stricter at every output. On run r9 all port checks had passed, with inputs within 0.8 ps. On run r8 the inputs had missed by up to 5.4 ps, because the offsets were measured on the router's own extraction, which put the mean register arrivals up to 4.3 ps earlier than the sign-off's; they are now measured on the hand-off SPEF, which is the sign-off's extraction (Views). In release 1.0 the comparison was run once by hand, on the routed design of run r3 at the slow corner in the functional mode, where inputs agreed within 0.5 ps and outputs had 7.0 to 34.8 ps more slack under the block's constraints.
+The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. ``make signoff-timer-compare`` runs the sign-off command's slack check twice on the routed design, under the block's constraints and under the hand-off SDCs, and compares every port at each mode and corner (runs/r13_signoff_ports.txt for release 2.0, runs/r10_signoff_ports.txt for release 1.2). On run r14 all 19,572 port checks passed for release 2.1 and for release 2.0, with every input within 0.001 ps and every output stricter under the hand-off SDC, by up to 33.4 ps (release 2.1) and 38.9 ps (release 2.0) at the slow corner (runs/r14_eco_signoff_ports.txt, runs/r14_signoff_ports.txt). Before run t1 the hand-off rules took the reference registers in the router's timer. On run r13, 750 of the 19,572 port checks failed the other way: every ``core_clk`` input at the slow corner, in both modes, had 2.3 ps more slack under the hand-off SDC than under the block's constraints (0.9 ps at the typical corner), so the hand-off SDC was the looser at these inputs. Outputs had 13.5 to 36.7 ps more slack under the block's constraints at the slow corner. On run r10, 750 of the 19,572 port checks failed: every ``core_clk`` input at the slow corner, in both modes, had 1.2 ps (setup) to 1.4 ps (hold) less slack under the hand-off SDC, against the comparison's 1 ps. The router's timer, which measures the offsets, puts the mean ``core_clk`` arrival 0.07 ps earlier than the sign-off timer on the same SPEF and so takes another reference register, whose early and late arrivals lie 1.3 ps further from the mean. The hand-off SDC is therefore the stricter at these inputs, and the miss is listed as open. The other inputs agreed within 0.8 ps. Outputs had 7.8 to 35.3 ps more slack under the block's constraints in the functional mode (``cfg_clk`` 7.8 to 14.2, ``byp_clk`` 10.7 to 25.8, ``core_clk`` 19.0 to 35.3 ps) and up to 53.3 ps in shift, so the hand-off SDC is the stricter at every output. On run r9 all port checks had passed, with inputs within 0.8 ps. On run r8 the inputs had missed by up to 5.4 ps, because the offsets were measured on the router's own extraction, which put the mean register arrivals up to 4.3 ps earlier than the sign-off's; they are now measured on the hand-off SPEF, which is the sign-off's extraction (Views). In release 1.0 the comparison was run once by hand, on the routed design of run r3 at the slow corner in the functional mode, where inputs agreed within 0.5 ps and outputs had 7.0 to 34.8 ps more slack under the block's constraints.
 
 The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r10 the inputs agreed within 1.3 ps, and the outputs within 6.1 ps (run r9: 1.7 and 5.9 ps; release 1.0: 4.9 ps at the outputs). The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 5.1 ps optimistic at the fast one. The check allows 6 ps, and run r10 misses it at ``fo_valid``, whose register drives the pin at the south-west corner through eleven repeaters: the slow view gives that port 6.1 ps less setup slack than the routed design. The miss is on the safe side and is listed as open. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
 
@@ -493,7 +495,9 @@ Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revision
 Status
 ------
 
-Release 2.0 is run r13: ``make signoff`` from a clean checkout at commit 0c1b959 ended in SIGNOFF PASS at ``amv``, with every goal of release 2.0 and every project check passing, the spare-cell check among them. Against release 1.3 the setup margin at SS rises from +49.1 to +70.8 ps, hold stays at +9.6 ps (``shift`` at FF), the ``core_clk`` skew falls from 53.7 to 43.5 ps, insertion is 292.6 ps on ``core_clk`` and 282.8 ps on ``cfg_clk``, and power rises from 73.88 to 74.25 mW (an estimate). The static drop is 1.26% on VDD and 1.38% on VSS, as before. The Liberty views read back within 5.2 ps at every port, so the read-back miss at ``fo_valid`` of releases 1.2 and 1.3 is gone (runs/r13.rst). In the sign-off timer the hand-off SDC of release 2.0 reads every ``core_clk`` input at the slow corner 2.3 ps looser than the block's own constraints (0.9 ps at the typical corner), against the 1 ps that the comparison allows. An SoC that times those inputs with the hand-off SDC should keep 2.3 ps in hand there; the outputs are 13.5 to 36.7 ps stricter than the block's constraints.
+Release 2.1 is run r14: ``make signoff`` from a clean checkout at commit 6487e3d rebuilt release 2.0 identical to run r13 (the same routed DEF and netlist), built the ECO revision on it, and the ECO's sign-off ended in SIGNOFF PASS at ``amv_eco2``, with every goal of release 2.1 and every project check passing on both layouts. Against release 2.0 the setup margin at SS stays at +70.8 ps and hold at FF moves from +9.6 to +9.7 ps, the clock figures are unchanged (insertion 292.6 and 282.8 ps, ``core_clk`` skew 43.5 ps, clock slew 57.0 ps), power rises by 0.004 mW to 74.25 mW, and the static drop stays at 1.26% and 1.38% (estimates). The new path from the ``output_wait`` register to read data bit 3 meets setup at SS by 719 ps. In the sign-off timer the hand-off SDC of release 2.1 is looser than the block's constraints at no port (all 19,572 port checks of ``make eco-signoff-timer-compare`` within the comparison's 1 ps, runs/r14_eco_signoff_ports.txt), and the same holds for the hand-off SDC of release 2.0 written again by the hand-off rules of that commit (runs/r14_signoff_ports.txt). The outputs stay stricter under the hand-off SDC, by up to 33.4 ps at the slow corner in the functional mode.
+
+Release 2.0 is run r13: ``make signoff`` from a clean checkout at commit 0c1b959 ended in SIGNOFF PASS at ``amv``, with every goal of release 2.0 and every project check passing, the spare-cell check among them. Against release 1.3 the setup margin at SS rises from +49.1 to +70.8 ps, hold stays at +9.6 ps (``shift`` at FF), the ``core_clk`` skew falls from 53.7 to 43.5 ps, insertion is 292.6 ps on ``core_clk`` and 282.8 ps on ``cfg_clk``, and power rises from 73.88 to 74.25 mW (an estimate). The static drop is 1.26% on VDD and 1.38% on VSS, as before. The Liberty views read back within 5.2 ps at every port, so the read-back miss at ``fo_valid`` of releases 1.2 and 1.3 is gone (runs/r13.rst). In the sign-off timer the hand-off SDC that run r13 wrote for release 2.0 reads every ``core_clk`` input at the slow corner 2.3 ps looser than the block's own constraints (0.9 ps at the typical corner), against the 1 ps that the comparison allows. The hand-off rules of commit 6487e3d take the reference registers in the sign-off's timer, and the SDCs that they write for release 2.0 on the same layout pass the comparison at every port (run r14), so those of run r13 must not be used.
 
 Release 1.3, the ECO revision, is run r12: ``make signoff`` from a clean checkout at commit 5e4e4bd rebuilt release 1.2 with the figures of r10, built the ECO layout on it, and the ECO's sign-off ended in SIGNOFF PASS at ``amv_eco1``. Every project check passed on the ECO layout. Against release 1.2 the setup margin at SS falls from +69.1 to +49.1 ps and hold at FF from +9.8 to +9.5 ps, power rises from 73.82 to 73.88 mW, and the clock figures, the drop and the port budgets are unchanged within 0.2 ps (runs/r12.rst). The hand-off views of the ECO revision come from the ECO's routed database; the slow Liberty view misses its read-back at ``fo_valid`` by the same 6.1 ps as release 1.2.
 

@@ -806,7 +806,7 @@ The new logic needs no gate at the field output. The field already computes ``fo
 
 The register joins the nearest ``core_clk`` leaf net that drives flops and no clock gate, ``clknet_leaf_117_core_clk``, whose nearest flop is 11 um away. The leaf nets around the register drive clock gates only, and a register hung on such a net would be clocked ahead of every flop around it. The register takes the ``scan_en`` net of its chain successor and enters chain 12 ahead of ``u_writeback.reference_word[4]``, the nearest chain flop, so that chain grows from 665 to 666 flops. The byp_clk chains of 769 and 770 flops remain the longest. The register's inverted output inverts the rest of chain 12, which the scan shift check follows through the netlist.
 
-The register is launched by ``core_clk`` and read by ``cfg_clk``, which has its rising edges aligned, so the path has one ``core_clk`` period less 55 ps of uncertainty, crossing the block from the field output to the register block at the north edge. Its wire runs about 130 um, repeated every 50 um or less, for a slew of at most 37.5 ps at SS in the estimate of the design review against the 90 ps data limit. In run ``x2`` it met setup with 719 ps at SS. Its capture flop, read data bit 3, is clock-gated, and the new gate sits ahead of that bit's hold buffers.
+The register is launched by ``core_clk`` and read by ``cfg_clk``, which has its rising edges aligned, so the path has one ``core_clk`` period less 55 ps of uncertainty, crossing the block from the field output to the register block at the north edge. Its wire runs about 130 um, repeated every 50 um or less. The design review estimated its slew at 37.5 ps at most at SS, and on the routed layout of run ``r14`` the largest slew along it is 40.3 ps, at the input of the third repeater, against the 90 ps data limit. The path meets setup at SS by 719 ps in the sign-off and by 721 ps in the router's timer on the hand-off SPEF. The register's clock pin, 11 um from the nearest flop of its leaf net, sees a clock slew of 42.1 ps at SS, within the 58.8 ps of release 2.0. Its capture flop, read data bit 3, is clock-gated, and the new gate sits ahead of that bit's hold buffers.
 
 The changed nets are routed in a session of their own, with every other wire held as fixed special wiring, and their wiring is put back into the patched DEF. Routing them in the full database let the router rip up and move neighbours, and the first trial ended with 1,772 violations (run ``x1``). The spare check holds every spare to its place and cell of release 2.0, the used spares to the edit list and the unused ones to their ties. The three BUFx4 used leave one hole in the BUFx4 reach: 1,108 cells between (193.7, 49.0) and (211.2, 77.6) um are now up to 37.1 um from an unused BUFx4, against the 30 um of the spare plan.
 
