@@ -40,7 +40,7 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-x-sites
-	$(MAKE) check-floorplan-bad check-spares-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad
+	$(MAKE) check-floorplan-bad check-spares-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad eco-spares-bad eco-mask-changes-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
