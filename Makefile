@@ -23,7 +23,6 @@ include tools/tools.mk
 -include flow/handoff.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # placed design, as the flow leaves it
 PLACED_DEF ?= build/flow/8_detail.def
@@ -40,7 +39,7 @@ test:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-x-sites
-	$(MAKE) check-floorplan-bad check-spares-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad eco-spares-bad eco-mask-changes-bad
+	$(MAKE) check-floorplan-bad check-spares-bad signoff-scripts-bad sim-checks-bad handoff-reports-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -72,17 +71,14 @@ early: $(PLACED_DEF)
 
 # whole sign-off from a clean build, then the project's own checks of what the command does not measure;
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# Release 2.0 first, then the ECO revision of release 2.1 on its routed database.
 signoff: clean
 	$(MAKE) -B synth
 	$(MAKE) route views
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) signoff-scripts || status=1; $(MAKE) sim-checks || status=1; \
-	$(MAKE) eco-src eco-synth eco || exit 1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) eco-checks || status=1; $(MAKE) eco-sim-checks || status=1; \
 	exit $$status
 
 # hand-off views (GDS, LEF, Liberty and SPEF a corner, netlist, SDC), pin orders and reports
 handoff: views pin-orders-check handoff-reports
 
 clean:
-	rm -rf build/synth build/equiv build/signoff build/eco2
+	rm -rf build/synth build/equiv build/signoff

@@ -3,6 +3,8 @@ Release 2.1: metal-only ECO 2
 
 Release 2.1 is release 2.0 with ``STATUS.output_wait`` and the ``ID`` value 0x414D5603, made on the routed database of release 2.0 with nine of its spare cells and new metal and vias only. The function is given in the Peppermint-AMV interface (Output wait), the edit and its timing in the Peppermint-AMV specification (Metal-only ECO 2).
 
+From release 2.2 on, the change is part of rtl/ and tb/ and the layout is built from synthesis, so neither make nor CI uses this folder. Its files run at commit 6b61232, where the Makefile includes ``eco.mk`` and the configuration stands in signoff/. They are kept as the record of how release 2.1 was made.
+
 Files
 -----
 
@@ -16,7 +18,9 @@ Files
    * - ``tb.patch``
      - the testbench change, applied to a copy of tb/ beside the RTL
    * - ``design.json``
-     - the design and testbench files of the patched copies, read by the ECO's sign-off configuration (signoff/amv_eco2.toml)
+     - the design and testbench files of the patched copies, read by the ECO's sign-off configuration
+   * - ``amv_eco2.toml``
+     - the ECO's sign-off configuration, with its [frozen] table against release 2.0
    * - ``edits.txt``
      - the edit list: each spare used, each existing net joined with the pin that drives it, and each pin disconnected and connected
    * - ``choose_spares.tcl``
@@ -30,12 +34,12 @@ Files
    * - ``eco2_final.tcl``
      - writes the database, netlist and scan chain report of release 2.1
    * - ``eco.mk``
-     - the make rules of the ECO revision, included by the Makefile
+     - the make rules of the ECO revision, included by the Makefile of commit 6b61232
 
 Building
 --------
 
-``make signoff`` builds and judges release 2.0, then the ECO revision on its routed database (``make eco-src eco-synth eco``), the ECO's sign-off and its own checks (``make eco-checks eco-sim-checks``). With release 2.0 built, ``make eco-handoff`` writes the views and reports of release 2.1 into build/eco2/views, with the spare report, the scan chain order and the mask change list against release 2.0.
+At commit 6b61232, ``make signoff`` builds and judges release 2.0, then the ECO revision on its routed database (``make eco-src eco-synth eco``), the ECO's sign-off and its own checks (``make eco-checks eco-sim-checks``). With release 2.0 built, ``make eco-handoff`` writes the views and reports of release 2.1 into build/eco2/views, with the spare report, the scan chain order and the mask change list against release 2.0.
 
 Testbench changes
 -----------------

@@ -1,7 +1,7 @@
 # metal-only ECO 2 (release 2.1) on the routed database of release 2.0
 ECO_DIR = build/eco2
 ECO_SRC = $(ECO_DIR)/src
-ECO_CONFIG = signoff/amv_eco2.toml
+ECO_CONFIG = eco/amv_eco2.toml
 ECO_EDITS = eco/edits.txt
 
 .PHONY: eco-src eco-bench eco-synth eco eco-links eco-views eco-checks eco-sim-checks eco-handoff eco-mask-changes \

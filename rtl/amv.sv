@@ -90,6 +90,7 @@ module amv
   logic        status_busy;
   logic        status_core_reset;
   logic        status_wait_first;
+  logic        status_output_wait;
   logic [2:0]  error_flags;
   logic [31:0] cu_count;
   logic [7:0]  list_latency;
@@ -117,6 +118,7 @@ module amv
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_wait_first (status_wait_first),
+    .status_output_wait (status_output_wait),
     .error_flags       (error_flags),
     .cu_count          (cu_count),
     .list_latency      (list_latency),
@@ -152,11 +154,13 @@ module amv
     .merge_index_error (ev_merge_index_error),
     .busy              (front_busy | ~builders_idle | field_busy),
     .wait_first        (wait_first),
+    .output_stall      (fo_valid & ~fo_ready),
     .latency_clear     (latency_clear),
     .error_clear       (error_clear),
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_wait_first (status_wait_first),
+    .status_output_wait (status_output_wait),
     .error_flags       (error_flags),
     .cu_count          (cu_count),
     .list_latency      (list_latency)

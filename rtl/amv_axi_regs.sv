@@ -27,6 +27,7 @@ module amv_axi_regs (
   input  logic        status_busy,
   input  logic        status_core_reset,
   input  logic        status_wait_first,
+  input  logic        status_output_wait,
   input  logic [2:0]  error_flags,
   input  logic [31:0] cu_count,
   input  logic [7:0]  list_latency,
@@ -49,7 +50,7 @@ module amv_axi_regs (
   localparam logic [9:0] WORD_LIST_LATENCY = 10'd5;
   localparam logic [9:0] WORD_ID = 10'd6;
 
-  localparam logic [31:0] ID_VALUE = 32'h414D_5602;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5603;
 
   logic        aw_full;
   logic        aw_full_next;
@@ -165,7 +166,7 @@ module amv_axi_regs (
     case (ar_word)
       WORD_CTRL: read_value = {30'd0, cfg_bipred_zero, cfg_enable};
       WORD_PIC_SIZE: read_value = {6'd0, cfg_pic_height, 6'd0, cfg_pic_width};
-      WORD_STATUS: read_value = {29'd0, status_wait_first, status_core_reset, status_busy};
+      WORD_STATUS: read_value = {28'd0, status_output_wait, status_wait_first, status_core_reset, status_busy};
       WORD_ERROR: read_value = {29'd0, error_flags};
       WORD_CU_COUNT: read_value = cu_count;
       WORD_LIST_LATENCY: read_value = {24'd0, list_latency};

@@ -11,6 +11,7 @@ module amv_core_status (
   input  logic        merge_index_error,
   input  logic        busy,
   input  logic        wait_first,
+  input  logic        output_stall,
 
   // requests from the cfg domain
   input  logic        latency_clear,
@@ -19,6 +20,7 @@ module amv_core_status (
   output logic        status_busy,
   output logic        status_core_reset,
   output logic        status_wait_first,
+  output logic        status_output_wait,
   output logic [2:0]  error_flags,
   output logic [31:0] cu_count,
   output logic [7:0]  list_latency
@@ -70,9 +72,11 @@ module amv_core_status (
     if (rst) begin
       status_busy <= 1'b0;
       status_wait_first <= 1'b0;
+      status_output_wait <= 1'b0;
     end else begin
       status_busy <= busy;
       status_wait_first <= wait_first;
+      status_output_wait <= output_stall;
     end
   end
 

@@ -209,13 +209,15 @@ package amv_agents_pkg;
     endfunction
   endclass
 
-  // field output back-pressure: 0 held high, 1 random phases with stalls, 2 held low
+  // field output back-pressure: 0 held high, 1 random phases with stalls, 2 held low, 3 low only at the
+  // core edges in low_edges
   class amv_field_agent;
     amv_random random;
     int ready_mode;
     int phase_left;
     int phase_kind;
     int phase_percent;
+    bit low_edges [longint];
 
     function new(int unsigned seed);
       random = new(seed);
@@ -223,6 +225,13 @@ package amv_agents_pkg;
       phase_left = 0;
       phase_kind = 0;
       phase_percent = 50;
+    endfunction
+
+    // fo_ready as core edge number clock_edge samples it
+    function logic ready_for(longint clock_edge);
+      if (ready_mode == 3)
+        return !low_edges.exists(clock_edge);
+      return next_ready();
     endfunction
 
     function logic next_ready();
@@ -255,6 +264,67 @@ package amv_agents_pkg;
     endfunction
   endclass
 
+  // STATUS bits 1 and 3 from the ports alone. The core domain is in reset before an edge when the second
+  // synchronizer stage holds core_rst_n low, and output_wait loads at each edge what that edge saw. A read
+  // made at the cfg edge that is core edge M returns core_reset as it stood before M and output_wait as
+  // edge M - 1 loaded it.
+  class amv_status_watch;
+    bit [1:0] synchronizer;
+    bit valid_at [longint];
+    bit ready_at [longint];
+    bit reset_before [longint];
+    bit wait_after [longint];
+    longint cfg_parity;
+    logic [31:0] read_at [longint];
+    int reads;
+    int reads_high;
+
+    function new();
+      synchronizer = 2'b00;
+      cfg_parity = 0;
+      reads = 0;
+      reads_high = 0;
+    endfunction
+
+    function void record(longint clock_edge, logic reset_n, logic valid, logic ready);
+      valid_at[clock_edge] = valid === 1'b1;
+      ready_at[clock_edge] = ready === 1'b1;
+      reset_before[clock_edge] = !synchronizer[1];
+      wait_after[clock_edge] = !reset_before[clock_edge] && valid === 1'b1 && ready === 1'b0;
+      synchronizer = {synchronizer[0], reset_n === 1'b1};
+    endfunction
+
+    function bit aligned(longint clock_edge);
+      return clock_edge % 2 == cfg_parity;
+    endfunction
+
+    function bit refused(longint clock_edge);
+      return valid_at.exists(clock_edge) && valid_at[clock_edge] && !ready_at[clock_edge];
+    endfunction
+
+    function void check(logic [31:0] data, longint made);
+      bit expected_wait;
+      bit expected_reset;
+
+      if (made < 1 || !wait_after.exists(made - 1) || !reset_before.exists(made)) begin
+        fail($sformatf("STATUS read made at core edge %0d: no port record of that edge", made));
+        return;
+      end
+      expected_wait = wait_after[made - 1];
+      expected_reset = reset_before[made];
+      reads++;
+      reads_high += expected_wait;
+      read_at[made] = data;
+      if (data[31:4] !== 0 || data[3] !== expected_wait || data[1] !== expected_reset) begin
+        string seen;
+        seen = $sformatf("fo_valid %0b fo_ready %0b core in reset %0b at edge %0d", valid_at[made - 1], ready_at[made - 1],
+                         reset_before[made - 1], made - 1);
+        fail($sformatf("STATUS read made at core edge %0d reads 0x%08h, expected output_wait %0b (%s) and core_reset %0b",
+                       made, data, expected_wait, seen, expected_reset));
+      end
+    endfunction
+  endclass
+
   class amv_bypass_agent;
     amv_random random;
     int valid_percent;
@@ -275,5 +345,6 @@ package amv_agents_pkg;
   amv_intake_agent intake;
   amv_field_agent field;
   amv_bypass_agent bypass;
+  amv_status_watch status_watch;
 
 endpackage

@@ -34,6 +34,11 @@ module amv_axi_master (
   logic [1:0]  r_held = '0;
   logic [31:0] r_data_held = '0;
 
+  // core edge of the cfg edge before this one, and of the edge that made the read now answered
+  longint edge_before = -1;
+  longint read_made = -1;
+  bit rvalid_before = 0;
+
   logic quiet;
   logic settled;
   logic disturbed;
@@ -62,6 +67,9 @@ module amv_axi_master (
     longint edge_count;
     edge_count = axi.edge_count;
     axi.edge_count++;
+    status_watch.cfg_parity = axi.vif.core_cycle % 2;
+    if (rvalid === 1'b1 && !rvalid_before)
+      read_made = edge_before;
 
     // port checks
     if (settled && $isunknown({awready, wready, bvalid, arready, rvalid}))
@@ -120,6 +128,8 @@ module amv_axi_master (
         arvalid <= 1'b0;
       end
       if (rvalid === 1'b1 && rready) begin
+        if (axi.read_address.size() > axi.r_count && axi.read_address[axi.r_count] == ADDR_STATUS)
+          status_watch.check(rdata, read_made);
         axi.r_count++;
         axi.r_edge.push_back(edge_count);
         axi.r_resp.push_back(rresp);
@@ -181,6 +191,8 @@ module amv_axi_master (
 
     bready <= axi.ready_value(axi.bready_mode);
     rready <= axi.ready_value(axi.rready_mode);
+    rvalid_before = rvalid === 1'b1;
+    edge_before = axi.vif.core_cycle;
   end
 
 endmodule

@@ -30,6 +30,8 @@ module amv_field_monitor (
     fo_ready = 1'b1;
 
   always @(posedge clk) begin
+    status_watch.record(cycle, rst_n, fo_valid, fo_ready);
+
     if (settled && $isunknown(fo_valid))
       fail($sformatf("cycle %0d: fo_valid unknown", cycle));
     if (quiet && fo_valid === 1'b1)
@@ -44,7 +46,7 @@ module amv_field_monitor (
     waiting <= settled && !quiet && fo_valid === 1'b1 && !fo_ready;
     waiting_data <= fo_data;
 
-    fo_ready <= field.next_ready();
+    fo_ready <= field.ready_for(cycle + 1);
   end
 
 endmodule

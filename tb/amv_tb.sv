@@ -248,6 +248,7 @@ module amv_tb;
   task automatic finish_run();
     $display("cycles %0d, cus taken %0d (discarded %0d), beats %0d, bypass words %0d in %0d out", core_cycle,
              board.taken, board.discarded, board.total_beats, bypass.words_in, bypass.words_out);
+    $display("STATUS reads checked %0d, output_wait 1 in %0d", status_watch.reads, status_watch.reads_high);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -259,6 +260,7 @@ module amv_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("failure_limit=%d", failure_limit));
+    status_watch = new();
     board = new();
     void'($value$plusargs("show_cu=%d", board.show_cu));
     axi = new(bus, seed + 300);

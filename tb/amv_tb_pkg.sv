@@ -25,7 +25,7 @@ package amv_tb_pkg;
   localparam int ADDR_LIST_LATENCY = 'h014;
   localparam int ADDR_ID = 'h018;
 
-  localparam logic [31:0] ID_VALUE = 32'h414D_5602;
+  localparam logic [31:0] ID_VALUE = 32'h414D_5603;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
