@@ -53,6 +53,11 @@ module amv_axi_regs (
   localparam logic [31:0] ID_VALUE = 32'h414D_5603;
 
   logic        aw_full;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
+  logic        b_valid;
+  logic        r_valid;
   logic        aw_full_next;
   logic [9:0]  aw_word;
   logic        w_full;
@@ -72,31 +77,38 @@ module amv_axi_regs (
 
   // A request executes only once the previous response of its kind has been taken.
   // This also leaves a low cycle between two clear requests, which the core status edge detect needs.
-  assign write_fire = aw_full & w_full & ~axi_bvalid;
-  assign read_fire = ar_full & ~axi_rvalid;
+  assign write_fire = aw_full & w_full & ~b_valid;
+  assign read_fire = ar_full & ~r_valid;
 
   assign aw_full_next = aw_full ? ~write_fire : axi_awvalid & axi_awready;
   assign w_full_next = w_full ? ~write_fire : axi_wvalid & axi_wready;
   assign ar_full_next = ar_full ? ~read_fire : axi_arvalid & axi_arready;
 
   // request holding registers
+  // The ready flops reset to 1, the value of an empty register, and the ports are
+  // held low by the synchronized reset itself. The ports so fall one edge ahead of
+  // the registers' reset and rise at the edge that releases it.
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      aw_ready <= 1'b1;
+      w_ready <= 1'b1;
+      ar_ready <= 1'b1;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      axi_awready <= ~aw_full_next;
-      axi_wready <= ~w_full_next;
-      axi_arready <= ~ar_full_next;
+      aw_ready <= ~aw_full_next;
+      w_ready <= ~w_full_next;
+      ar_ready <= ~ar_full_next;
     end
   end
+
+  assign axi_awready = aw_ready & ~rst;
+  assign axi_wready = w_ready & ~rst;
+  assign axi_arready = ar_ready & ~rst;
 
   always_ff @(posedge clk) begin
     if (axi_awvalid && axi_awready)
@@ -149,16 +161,17 @@ module amv_axi_regs (
   // write response, okay or slverr
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       write_error <= 1'b0;
     end else if (write_fire) begin
-      axi_bvalid <= 1'b1;
+      b_valid <= 1'b1;
       write_error <= aw_word > WORD_ID;
     end else if (axi_bready) begin
-      axi_bvalid <= 1'b0;
+      b_valid <= 1'b0;
     end
   end
 
+  assign axi_bvalid = b_valid & ~rst;
   assign axi_bresp = {write_error, 1'b0};
 
   // read mux
@@ -178,17 +191,19 @@ module amv_axi_regs (
   // read response
   always_ff @(posedge clk) begin
     if (rst) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       axi_rdata <= '0;
       read_error <= 1'b0;
     end else if (read_fire) begin
-      axi_rvalid <= 1'b1;
+      r_valid <= 1'b1;
       axi_rdata <= read_value;
       read_error <= ar_word > WORD_ID;
     end else if (axi_rready) begin
-      axi_rvalid <= 1'b0;
+      r_valid <= 1'b0;
     end
   end
+
+  assign axi_rvalid = r_valid & ~rst;
 
   assign axi_rresp = {read_error, 1'b0};
 

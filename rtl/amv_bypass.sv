@@ -34,7 +34,8 @@ module amv_bypass (
     stage3_data <= stage2_data;
   end
 
-  assign out_valid = stage3_valid;
+  // held low from the edge before the stages are cleared
+  assign out_valid = stage3_valid & ~rst;
   assign out_data = stage3_data;
 
 endmodule

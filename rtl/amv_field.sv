@@ -469,12 +469,13 @@ module amv_field
   logic queue_push;
   logic offer;
   logic out_load;
+  logic out_valid;
 
   assign queue_push = b_valid & b_final & b_beat;
   assign offer = queue_count != 2'd0 || queue_push;
 
   // fo_ready reaches only this gate ahead of the output flops
-  assign out_load = fo_ready | ~fo_valid;
+  assign out_load = fo_ready | ~out_valid;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -492,13 +493,16 @@ module amv_field
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fo_valid <= 1'b0;
+      out_valid <= 1'b0;
       queue_read <= '0;
     end else if (out_load) begin
-      fo_valid <= offer;
+      out_valid <= offer;
       queue_read <= queue_read + {1'b0, offer};
     end
   end
+
+  // held low from the edge before the field is cleared
+  assign fo_valid = out_valid & ~rst;
 
   always_ff @(posedge clk) begin
     if (out_load) begin
@@ -531,6 +535,6 @@ module amv_field
   assign edge_quad_y = b_quad_y;
   assign edges_pending = |(cu_valid & edges_left) | (a_valid & a_edge) | (b_valid & b_edge);
 
-  assign field_busy = |cu_valid | a_valid | b_valid | queue_count != 2'd0 | fo_valid | ~pool_empty;
+  assign field_busy = |cu_valid | a_valid | b_valid | queue_count != 2'd0 | out_valid | ~pool_empty;
 
 endmodule

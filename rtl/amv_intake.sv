@@ -50,7 +50,7 @@ module amv_intake
   logic         ready;
   logic         hold;
   logic         waiting_first;
-  logic [5:0]   ctu_row;
+  logic [6:0]   ctu_row;
   logic [5:0]   ctus_per_row;
   logic [5:0]   next_col;
   logic         next_wraps;
@@ -59,7 +59,7 @@ module amv_intake
   logic [4:0]   columns_same;
   logic [4:0]   columns_next;
   logic [4:0]   rows_same;
-  logic [5:0]   cu_ctu_row;
+  logic [6:0]   cu_ctu_row;
   logic [9:0]   pic_width;
   logic [9:0]   pic_height;
   logic [7:0]   latency;
@@ -115,7 +115,9 @@ module amv_intake
     end
   end
 
-  assign ci_ready = ready;
+  // The port drops with the synchronized reset, one edge ahead of the flop, so no
+  // cu is taken at the edge at which the intake is cleared.
+  assign ci_ready = ready & ~rst;
 
   // input register
   // The sample at the transfer edge still holds the cu just taken, so it is
@@ -164,7 +166,8 @@ module amv_intake
       cu_ctu_row = '0;
     end else if (offered.first_ctu) begin
       cu_ctu_col = next_col;
-      cu_ctu_row = ctu_row + {5'd0, next_wraps};
+      // every row from 64 on lies below the tallest picture, so the count stops there
+      cu_ctu_row = ctu_row[6] ? ctu_row : ctu_row + {6'd0, next_wraps};
     end
   end
 
@@ -221,7 +224,7 @@ module amv_intake
   assign judged_width = offered.first_pic ? cfg_pic_width : pic_width;
   assign judged_height = offered.first_pic ? cfg_pic_height : pic_height;
   assign right_end = {1'b0, cu_ctu_col, 4'd0} + {7'd0, offered.cu_x[4:1]} + {6'd0, units_of(offered.log2_w)};
-  assign bottom_end = {1'b0, cu_ctu_row, 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
+  assign bottom_end = {cu_ctu_row, 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
 
   // a row at or beyond the picture height also fails the bottom test
   assign outside_next = !discard & ((right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
@@ -234,8 +237,19 @@ module amv_intake
 
   // Derived limits settle within three cycles of a take. After a kept cu the next
   // take comes nine or more edges later, after an outside cu the settle wait holds it off.
-  function automatic logic [4:0] clamp(input logic [9:0] count);
-    clamp = (count > 10'd17) ? 5'd17 : count[4:0];
+  // Units of the picture from a ctu's first column or row on, at most 17. A ctu
+  // beyond the picture's edge has none.
+  function automatic logic [4:0] units_left(input logic [9:0] size, input logic [10:0] start);
+    logic [11:0] left;
+
+    left = {2'd0, size} - {1'b0, start};
+    if (left[11]) begin
+      units_left = 5'd0;
+    end else if (left > 12'd17) begin
+      units_left = 5'd17;
+    end else begin
+      units_left = left[4:0];
+    end
   endfunction
 
   always_ff @(posedge clk) begin
@@ -255,10 +269,10 @@ module amv_intake
       next_wraps <= (ctu_col + 6'd1 == ctus_per_row);
       next_col <= (ctu_col + 6'd1 == ctus_per_row) ? 6'd0 : ctu_col + 6'd1;
       column_nonzero <= (ctu_col != 6'd0);
-      row_nonzero <= (ctu_row != 6'd0);
-      columns_same <= clamp(pic_width - {ctu_col, 4'd0});
-      columns_next <= clamp(pic_width - {next_col, 4'd0});
-      rows_same <= clamp(pic_height - {ctu_row, 4'd0});
+      row_nonzero <= (ctu_row != 7'd0);
+      columns_same <= units_left(pic_width, {1'b0, ctu_col, 4'd0});
+      columns_next <= units_left(pic_width, {1'b0, next_col, 4'd0});
+      rows_same <= units_left(pic_height, {ctu_row, 4'd0});
       ctu_columns <= (columns_same > 5'd16) ? 5'd16 : columns_same;
       last_row <= (rows_same <= 5'd16);
     end
@@ -300,7 +314,7 @@ module amv_intake
     end
   end
 
-  assign row_inside = {ctu_row, 4'd0} < pic_height;
+  assign row_inside = {ctu_row, 4'd0} < {1'b0, pic_height};
   assign carried_end = settle_wait[1] & last_ctu_taken & row_inside;
 
   always_ff @(posedge clk) begin
