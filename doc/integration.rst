@@ -25,7 +25,7 @@ The three resets are asynchronous, active low, and synchronized inside the block
 Port timing
 -----------
 
-Every port is registered inside the block, except the ready inputs ``fo_ready``, ``axi_bready`` and ``axi_rready``, which pass one gate level before a flop. The block was closed with these external budgets, counted from the mean clock arrival at the block's registers, with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on each output:
+Every port is registered inside the block, with these gates between pin and flop. The ready inputs ``fo_ready``, ``axi_bready`` and ``axi_rready`` pass one gate level before their flops, and ``ci_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` the handshake logic of their holding register (an AND or a multiplexer), with ``fo_ready`` and ``axi_wvalid`` also on clock-gate enables. The ready and valid outputs pass one AND gate with the domain's synchronized reset after their flops (Peppermint-AMV interface, Ports). The block was closed with these external budgets, counted from the mean clock arrival at the block's registers, with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on each output:
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +494,8 @@ Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revision
 
 Status
 ------
+
+Release 2.2 carries ``STATUS.output_wait`` in its RTL, with the repairs of Peppermint-AMV interface, Revisions, and is built from synthesis, so its views, base layers included, replace those of release 2.1. It has no run record yet, and the figures of these notes are those of the earlier releases.
 
 Release 2.1 is run r14: ``make signoff`` from a clean checkout at commit 6487e3d rebuilt release 2.0 identical to run r13 (the same routed DEF and netlist), built the ECO revision on it, and the ECO's sign-off ended in SIGNOFF PASS at ``amv_eco2``, with every goal of release 2.1 and every project check passing on both layouts. Against release 2.0 the setup margin at SS stays at +70.8 ps and hold at FF moves from +9.6 to +9.7 ps, the clock figures are unchanged (insertion 292.6 and 282.8 ps, ``core_clk`` skew 43.5 ps, clock slew 57.0 ps), power rises by 0.004 mW to 74.25 mW, and the static drop stays at 1.26% and 1.38% (estimates). The new path from the ``output_wait`` register to read data bit 3 meets setup at SS by 719 ps. In the sign-off timer the hand-off SDC of release 2.1 is looser than the block's constraints at no port (all 19,572 port checks of ``make eco-signoff-timer-compare`` within the comparison's 1 ps, runs/r14_eco_signoff_ports.txt), and the same holds for the hand-off SDC of release 2.0 written again by the hand-off rules of that commit (runs/r14_signoff_ports.txt). The outputs stay stricter under the hand-off SDC, by up to 33.4 ps at the slow corner in the functional mode.
 

@@ -6,7 +6,7 @@ Peppermint-AMV takes coding-unit descriptors from the entropy decoder on the CU 
 Ports
 -----
 
-Every input is captured in a flop at the block edge and every output is driven by a flop, with one exception: ``fo_ready``, ``axi_bready`` and ``axi_rready`` pass through one gate level ahead of the flop that holds the matching valid signal. Scan ports are used in the ``shift`` mode only.
+Every input is captured in a flop at the block edge, except that ``fo_ready``, ``axi_bready`` and ``axi_rready`` pass one gate level, and ``ci_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_arvalid`` the handshake logic of their holding register (an AND or a multiplexer), ahead of their flops. ``fo_ready`` and ``axi_wvalid`` also reach clock-gate enables. Every output is driven by a flop, except that each ready and valid output (``ci_ready``, ``fo_valid``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``byp_out_valid``) is the AND of its flop and the inverse of its domain's synchronized reset (see Resets). Scan ports are used in the ``shift`` mode only.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ A transfer on a valid/ready channel takes place at a rising clock edge at which 
 
 * ``ci_ready`` is high for single cycles only. After a cycle with ``ci_ready`` high it is low for at least one cycle, so a CU is never taken into a holding register ahead of its turn.
 * ``ci_ready`` rises only when the block can start the CU at once. The list-build time of an affine CU is counted from its transfer.
-* ``ci_ready`` may depend on the offered descriptor, because the intake samples ``ci_data`` every cycle while ``ci_valid`` is high. A first CU of a picture is not taken while the register domain is in reset or ``CTRL.enable`` is 0.
+* ``ci_ready`` may depend on the offered descriptor, because the intake samples ``ci_data`` every cycle while ``ci_valid`` is high. ``ci_ready`` does not rise for a first CU of a picture while the register domain is in reset or ``CTRL.enable`` is 0. A clear or a register reset after the rise does not stop the transfer.
 
 The field output transfers one beat a cycle while ``fo_ready`` stays high. A beat is never repeated and never dropped, whatever the pattern of ``fo_ready``.
 
@@ -202,7 +202,7 @@ A CU is outside the picture when any of its samples lies right of or below it. L
    * - below
      - 16 ``row`` + ``cu_y``/2 + H/8 > ``height``
 
-Every CU of a CTU row at or beyond ``(height + 15) >> 4`` is therefore outside. ``PIC_SIZE`` is taken as the core sampled it at the picture's first CU. The core samples ``PIC_SIZE`` for a first CU of a picture at the edge at which ``ci_ready`` rises for it, one edge before the transfer, and judges that CU against the same value. A CU that lies partly inside the picture is outside, and no part of it is decoded.
+Every CU of a CTU row at or beyond ``(height + 15) >> 4`` is therefore outside. ``PIC_SIZE`` is taken as the core sampled it for the picture's first CU (see Registers), and that CU is judged against the same value. A CU that lies partly inside the picture is outside, and no part of it is decoded.
 
 An outside CU is taken on the intake like any other CU, with one cycle of ``ci_ready``, and is discarded in the same way as a CU that arrives while the core waits for a first CU after a core reset. It sends no beats and writes no store. It counts in ``CU_COUNT``, leaves ``LIST_LATENCY`` unchanged, and sets ``ERROR.outside`` one ``core_clk`` cycle after its transfer. It never sets ``ERROR.discarded``, it does not raise ``STATUS.busy``, and ``STATUS.wait_first`` stays 0. The CTU position advances for it as for a CU that is kept, so the later CUs of the picture keep their places.
 
@@ -316,7 +316,7 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - 0 ``busy``, 1 ``core_reset``, 2 ``wait_first``, 3 ``output_wait``
      - RO
      - 
-     - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture; a field beat waited for ``fo_ready`` (see Output wait)
+     - a CU is inside the block; the core domain is in reset; the core discards CUs until a first CU of a picture, 0 while the core domain is in reset; a field beat waited for ``fo_ready`` (see Output wait)
    * - 0x00C
      - ``ERROR``
      - 0 ``discarded``, 1 ``merge_index``, 2 ``outside``
@@ -334,7 +334,7 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - 7:0
      - RW
      - 0
-     - the longest time in ``core_clk`` cycles from the transfer of an affine CU to its complete candidate list, since the last clear; any write clears it
+     - the longest time in ``core_clk`` cycles from the transfer of an affine CU to its complete candidate list, since the last clear; any write clears it, whatever its byte strobes
    * - 0x018
      - ``ID``
      - 31:0
@@ -342,7 +342,7 @@ The registers are on ``cfg_clk``. Offsets are byte addresses; only aligned 32-bi
      - 0x414D5603
      - block identification
 
-The core samples ``CTRL`` and ``PIC_SIZE`` when it starts a first CU of a picture and keeps the values for the whole picture. A change inside a picture takes effect at the next picture.
+The core samples ``PIC_SIZE``, and judges ``CTRL.enable`` and the register reset, at the edge at which ``ci_ready`` rises for a first CU of a picture, and samples ``CTRL.bipred_zero`` at its transfer, one edge later. It keeps the values for the whole picture, so a change inside a picture takes effect at the next picture.
 
 ``STATUS``, ``ERROR``, ``CU_COUNT`` and ``LIST_LATENCY`` are kept in the core domain. A core reset clears them, and a register reset leaves them. ``LIST_LATENCY`` reaches 18 at most.
 
@@ -367,36 +367,38 @@ When a write and a read of one register are made at the same edge, the read retu
 Resets
 ------
 
-Each reset input is asynchronous and active low, and passes a two-stage synchronizer in its own domain. Every other register resets synchronously. A reset of one domain clears that domain alone.
+Each reset input is asynchronous and active low. Both edges of a reset input pass the two stages of a synchronizer in its own domain, so a domain is in reset at every edge from the third that samples its reset input low through the second that samples it high. Every other register resets synchronously. A reset of one domain clears that domain alone.
+
+Each ready and valid output is therefore 0 before every edge at which its domain is in reset, and already after the second edge that samples the reset input low (see Ports), so no transfer is made at an edge at which the domain is in reset. A CU or AXI4-Lite request taken at the second edge that samples the input low is cleared with the rest of the domain. After release the ports behave as follows, counting the edges of the domain's clock that sample the reset input high.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - clears
-     - ports while in reset and until released
+     - ports after release
      - minimum length
    * - ``core_rst_n``
      - intake, derivation, field generator, write-back, status registers; the stores become undefined and nothing in them is read until it is written again, except through a CU outside the picture (see Descriptors outside the picture)
-     - ``ci_ready`` 0, ``fo_valid`` 0
+     - ``ci_ready`` rises at the fourth edge at the earliest, when the third samples ``ci_valid`` high, so the first CU is taken at the fifth or later. ``fo_valid`` rises with the first beat.
      - 4 ``core_clk`` cycles
    * - ``cfg_rst_n``
      - ``CTRL``, ``PIC_SIZE``, the AXI4-Lite slave
-     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` 0
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 1 from the second edge, so the first transfer can be made at the third. ``axi_bvalid`` and ``axi_rvalid`` rise with a response.
      - 4 ``cfg_clk`` cycles
    * - ``byp_rst_n``
      - the pass-through valid bits
-     - ``byp_out_valid`` 0
+     - ``byp_in_valid`` is first taken at the third edge.
      - 4 ``byp_clk`` cycles
 
-The minimum length covers the two synchronizer stages, one cycle in which every synchronous reset acts (clock gates are held open while their domain is in reset), and one cycle of margin. The synchronized reset falls at the second edge that samples the reset input high, and the ports take transfers from the edge after it: the first AXI4-Lite transfer can be made at the third ``cfg_clk`` edge that samples ``cfg_rst_n`` high, and ``byp_in_valid`` is first taken at the second ``byp_clk`` edge.
+A domain is in reset at as many edges as sample its reset input low, so a reset of the minimum length gives it at least three. Every synchronous reset acts at the first of them, and clock gates are held open while their domain is in reset.
 
-A core reset inside a picture leaves the core without the picture's configuration and position. After a core reset the intake therefore takes CUs and discards them, with no beats and no store writes, until a CU with ``first_pic`` set arrives; ``STATUS.wait_first`` is 1 in that time and ``ERROR.discarded`` is set by the first CU discarded. A register reset inside a picture changes nothing in the picture in progress, because the core keeps the values it sampled; the next first CU of a picture waits until ``CTRL.enable`` is 1 again. A pass-through reset drops the words in its three stages.
+A core reset inside a picture leaves the core without the picture's configuration and position. After a core reset the intake therefore takes CUs and discards them, with no beats and no store writes, until a CU with ``first_pic`` set arrives. ``STATUS.wait_first`` is 1 in that time, and each CU discarded in that wait sets ``ERROR.discarded``. A register reset inside a picture changes nothing in the picture in progress, because the core keeps the values it sampled. The next first CU of a picture waits until ``CTRL.enable`` is 1 again. A pass-through reset drops the words that its three stages hold after the second edge that samples ``byp_rst_n`` low.
 
 Revisions
 ---------
 
-Release 2.1 added ``STATUS.output_wait`` and the ``ID`` value 0x414D5603, and changes nothing else at the ports and registers. Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outside`` and the ``ID`` value 0x414D5602. Releases 1.0 to 1.2 required every CU to lie inside the picture. For a picture in which every CU does, every release behaves alike at every port and register except ``ID`` and ``STATUS`` bit 3, with the same pins, timing budgets, throughput and list latency.
+Release 2.2 keeps the ``ID`` value 0x414D5603 and differs from release 2.1 in three cases only. At a reset its ready and valid outputs fall one edge earlier and its AXI4-Lite readies rise one edge earlier (see Resets). A CU in CTU row 64 or later is outside. With a ``PIC_SIZE`` width of 0 the end of a CTU copies no line store column. Release 2.1 added ``STATUS.output_wait`` and the ``ID`` value 0x414D5603, and changes nothing else at the ports and registers. Release 1.3 added the discard of CUs outside the picture, the bit ``ERROR.outside`` and the ``ID`` value 0x414D5602. Releases 1.0 to 1.2 required every CU to lie inside the picture. For a picture in which every CU does, every release behaves alike at every port and register except ``ID``, ``STATUS`` bit 3 and the reset edges, with the same pins, timing budgets, throughput and list latency.
 
 .. list-table::
    :header-rows: 1
@@ -416,4 +418,8 @@ Release 2.1 added ``STATUS.output_wait`` and the ``ID`` value 0x414D5603, and ch
    * - 2.1
      - 0x414D5603
      - taken and discarded, sets ``ERROR.outside``
+     - ``output_wait``
+   * - 2.2
+     - 0x414D5603
+     - as 2.1, also in CTU row 64 or later
      - ``output_wait``

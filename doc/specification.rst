@@ -70,7 +70,7 @@ Coordinates
 
 Units are 4x4 luma samples. A CTU holds 32x32 units, with unit (0, 0) at its top left. The current CU has its top-left unit at (``xc``, ``yc``) = (``cu_x``, ``cu_y``), a width ``W`` = 2^``log2_w`` and height ``H`` = 2^``log2_h`` in samples, and ``wu`` = W/4, ``hu`` = H/4 units.
 
-The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. A CU that does not lie wholly inside the picture is discarded (see Descriptors outside the picture).
+The intake keeps the CTU position (``ctu_col``, ``ctu_row``). A CU with ``first_pic`` set starts CTU (0, 0). Any other CU with ``first_ctu`` set advances ``ctu_col`` by one, and when ``ctu_col`` reaches the picture width in CTUs, ``(PIC_SIZE.width + 15) >> 4``, it returns to 0 and ``ctu_row`` advances, up to 64, where it stops. A unit (x, y) of the CTU lies at picture unit (32 ``ctu_col`` + x, 32 ``ctu_row`` + y). The picture is 2 ``width`` units wide and 2 ``height`` units high, with the values sampled at the picture's first CU. A CU that does not lie wholly inside the picture is discarded (see Descriptors outside the picture).
 
 Neighbour positions
 ~~~~~~~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ Affine merge list
 
 The merge list is built from an empty list by offering candidates in the order below. An offered candidate is appended when the list holds fewer than five entries and no entry equals it. Once all are offered, zero candidates fill the list to five entries without comparison: 4-parameter, reference indices 0, control points 0, and ``inter_dir`` 3 when ``CTRL.bipred_zero`` (sampled at the picture's first CU) is 1, else 1.
 
-1. Inherited left: the first affine position of A0, A1. The candidate takes that position's ``inter_dir``, reference indices and 6-parameter flag (0 for a model from the line store), and for each valid list the control points mv(P0), mv(P1) and, if 6-parameter, mv(P2) of that list's model.
+1. Inherited left: the first affine position of A0, A1. The candidate takes that position's ``inter_dir``, reference indices, and the 6-parameter flag of its model (the CP store entry's, 0 for a model from the line store), and for each valid list the control points mv(P0), mv(P1) and, if 6-parameter, mv(P2) of that list's model.
 2. Inherited above: the first affine position of B0, B1, B2, in the same way.
 3. Constructed combinations 1 to 6, from the corners below.
 
@@ -386,7 +386,7 @@ After the last CU of a CTU, the bottom row is copied into the line store, except
 
 The first CU of the next CTU of the same row, at unit (0, 0), reads position B2 at column 16 ``ctu_col`` - 1, which the copy has just written. It sees that column, and the first column of the affine CU that covers it, as they stood before the copy. The fetch unit holds these two entries in registers, taken from the line store before the copy writes them. No other position of the next CTU reads a column of the previous CTU.
 
-An outside CU that carries ``last_ctu`` also ends its CTU. The intake requests the CTU end from the write-back with the CTU's column, its column count inside the picture and its last-row flag. It makes the request once these values and the picture's rows have settled for the outside CU's CTU, and before the next take is possible, so the next CU sees the capture busy in the acceptance interlock. The write-back then captures the two held entries and, except in the picture's last CTU row, copies row 31 into the line store for the CTU's columns inside the picture, as at the end of any CTU. The request is made only for a CTU row inside the picture (``ctu_row`` < ``(height + 15) >> 4``). For a CTU row beyond the picture nothing is captured or copied.
+An outside CU that carries ``last_ctu`` also ends its CTU. The intake requests the CTU end from the write-back with the CTU's column, its column count inside the picture and its last-row flag. It makes the request once these values and the picture's rows have settled for the outside CU's CTU, and before the next take is possible, so the next CU sees the capture busy in the acceptance interlock. The write-back then captures the two held entries and, except in the picture's last CTU row, copies row 31 into the line store for the CTU's columns inside the picture, as at the end of any CTU. A CTU beyond the picture's right edge, which only a ``PIC_SIZE`` width of 0 gives, has a column count of 0, so nothing is copied for it. The request is made only for a CTU row inside the picture (``ctu_row`` < ``(height + 15) >> 4``). For a CTU row beyond the picture nothing is captured or copied.
 
 The write-back's CTU end is the OR of this request and the field generator's, which comes with the first quad of a last CU, and takes the column, column count and last-row flag of the one that fires. The two never fire in the same cycle, because the intake takes the outside CU only after the previous CU's edge writes and the copy are done.
 
@@ -418,10 +418,8 @@ The intake judges the held descriptor with the CTU position that the CU takes (s
      - 16 ``ctu_col`` + ``xc``/2 + W/8 > ``width``
    * - below
      - 16 ``ctu_row`` + ``yc``/2 + H/8 > ``height``
-   * - row
-     - ``ctu_row`` >= ``(height + 15) >> 4``
 
-The row condition follows from the below condition, but it is judged on its own because the intake's derived count of rows left in the picture wraps for a CTU row beyond the picture. The judgement is registered from the held descriptor and the settled CTU values, alongside ``ci_ready``. For a first CU of a picture it uses the same ``PIC_SIZE`` value that is latched for the picture at that take. A CU that arrives while the core waits for a first CU after a core reset is discarded without a judgement, since the core has no picture size.
+Every CU of a CTU row at or beyond ``(height + 15) >> 4`` fails the below test. So do the CUs of the CTU rows from 64 on, because ``ctu_row`` stops at 64, below the tallest picture. The judgement is registered from the held descriptor and the settled CTU values, alongside ``ci_ready``. For a first CU of a picture it uses the same ``PIC_SIZE`` value that is latched for the picture, at the edge at which ``ci_ready`` rises for that CU. A CU that arrives while the core waits for a first CU after a core reset is discarded without a judgement, since the core has no picture size.
 
 CTU position and carried CTU start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -750,7 +748,7 @@ RTL freeze
 
 The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes no RTL; its synthesis measures 7,277 um2 of cells (49,945 cells), since the clock gates replace the enable multiplexers, on the same outline.
 
-Release 2.0 changes the RTL after the freeze for the function change of release 1.3 (Functional ECO 1 below, its design review and run ``r12``). Its synthesis measures 7,268 um2 of cells (49,854 cells, 10,295 registers) on the same outline, die, macro places and pins, which the floorplan check holds to those of release 1.3.
+Release 2.0 changes the RTL after the freeze for the function change of release 1.3 (Functional ECO 1 below, its design review and run ``r12``). Its synthesis measures 7,268 um2 of cells (49,854 cells, 10,295 registers) on the same outline, die, macro places and pins, which the floorplan check holds to those of release 1.3. Release 2.2 changes the RTL again, with ``STATUS.output_wait`` (Metal-only ECO 2 below) and the repairs that Peppermint-AMV interface, Revisions, gives, and is built from synthesis on the same outline.
 
 Functional ECO 1
 ~~~~~~~~~~~~~~~~
@@ -760,7 +758,7 @@ Release 2.0 is synthesized and laid out from RTL that contains the discard of CU
 Metal-only ECO 2
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 adds ``STATUS.output_wait`` and the ``ID`` value 0x414D5603 (Peppermint-AMV interface, Output wait) to the routed database of release 2.0 by an edit of the metal and via layers alone. The RTL, testbench and flow of release 2.0 stay as they are. The RTL change is a patch that make applies to a copy, and the layout change is the edit list eco/edits.txt, which a scripted stage applies to the rebuilt database of release 2.0. Every cell, with its place and orientation, fill and taps, stays where it is. Nine spares are used, and 22 nets are changed or new.
+This section is the record of how release 2.1 was made (commit 6b61232). Release 2.2 carries its function in the RTL (see RTL freeze). Release 2.1 added ``STATUS.output_wait`` and the ``ID`` value 0x414D5603 (Peppermint-AMV interface, Output wait) to the routed database of release 2.0 by an edit of the metal and via layers alone, with the RTL, testbench and flow of release 2.0 left as they were. The RTL change was a patch that make applied to a copy, and the layout change the edit list eco/edits.txt, which a scripted stage applied to the rebuilt database of release 2.0. Every cell, with its place and orientation, fill and taps, stayed where it was. Nine spares are used, and 22 nets are changed or new.
 
 The new logic needs no gate at the field output. The field already computes ``fo_valid`` high, ``fo_ready`` low and the core out of reset, which is exactly the register's next state, for the load enable of its output flops. That net (``_019657_``) lies at the field's output control near (209.6, 26.9) um, where ``fo_ready`` arrives after some 200 um of buffered wire from its pin at the south-west corner. The read side needs no new decode either. The read multiplexer of release 2.0 already has a net for "the read address is not ``STATUS``" (``_032785_``) and one for "the read address is ``ID`` and the register domain is out of reset" (``_032824_``). The nets were found by simulating the routed netlist on random register states and comparing each net with the wanted functions.
 
