@@ -20,7 +20,7 @@ The block's timing views give the clock insertion delay of each clock from its p
 Resets
 ------
 
-The three resets are asynchronous, active low, and synchronized inside the block. Each must be held low for at least four cycles of its own clock while that clock runs (Peppermint-AMV interface, Resets). They can be asserted alone, together or in any order; no order between them is required, since a reset of one domain clears that domain alone. After ``core_rst_n`` the entropy decoder must restart with the first CU of a picture: CUs offered before it are taken and discarded. ``cfg_rst_n`` returns the registers to their reset values, so software writes ``CTRL`` and ``PIC_SIZE`` again before the next picture.
+The three resets are asynchronous, active low, and synchronized inside the block. Each must be held low for at least four cycles of its own clock while that clock runs (Peppermint-AMV interface, Resets). They can be asserted alone, together or in any order; no order between them is required, since a reset of one domain clears that domain alone. After ``core_rst_n`` the entropy decoder must restart with the first CU of a picture: CUs offered before it are taken and discarded. ``cfg_rst_n`` returns the registers to their reset values, so software writes ``CTRL`` and ``PIC_SIZE`` again before the next picture. An AXI4-Lite request that is outstanding when ``cfg_rst_n`` falls may get no response, so the master must be reset with the register domain or have no request outstanding when the reset is asserted.
 
 Port timing
 -----------

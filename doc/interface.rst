@@ -369,7 +369,7 @@ Resets
 
 Each reset input is asynchronous and active low. Both edges of a reset input pass the two stages of a synchronizer in its own domain, so a domain is in reset at every edge from the third that samples its reset input low through the second that samples it high. Every other register resets synchronously. A reset of one domain clears that domain alone.
 
-Each ready and valid output is therefore 0 before every edge at which its domain is in reset, and already after the second edge that samples the reset input low (see Ports), so no transfer is made at an edge at which the domain is in reset. A CU or AXI4-Lite request taken at the second edge that samples the input low is cleared with the rest of the domain. After release the ports behave as follows, counting the edges of the domain's clock that sample the reset input high.
+Each ready and valid output is therefore 0 before every edge at which its domain is in reset, and already after the second edge that samples the reset input low (see Ports), so no transfer is made at an edge at which the domain is in reset. A CU or AXI4-Lite request taken at the second edge that samples the input low is cleared with the rest of the domain. A response or beat that was not transferred by that edge is never sent, so an AXI4-Lite request taken at the first or second edge that samples ``cfg_rst_n`` low gets no response, although a write taken at the first can still act (a clear of ``ERROR`` reaches the core). After release the ports behave as follows, counting the edges of the domain's clock that sample the reset input high.
 
 .. list-table::
    :header-rows: 1
