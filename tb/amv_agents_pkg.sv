@@ -38,6 +38,12 @@ package amv_agents_pkg;
     longint bvalid_rises [$];
     longint rvalid_rises [$];
 
+    // With hold_in_reset set the master keeps its requests through a register reset, as one that
+    // does not share the reset would. The release edges and reset counts outlive every reset.
+    bit hold_in_reset;
+    longint release_edges [$];
+    int high_into_reset [5];
+
     function new(virtual amv_tb_if bus, int unsigned seed);
       vif = bus;
       random = new(seed);
@@ -47,6 +53,9 @@ package amv_agents_pkg;
       timeout_cycles = 400;
       edge_count = 0;
       epoch = 0;
+      hold_in_reset = 0;
+      foreach (high_into_reset[i])
+        high_into_reset[i] = 0;
       forget();
     endfunction
 
@@ -176,6 +185,7 @@ package amv_agents_pkg;
     int gap_max;
     int transfers;
     int first_pending;
+    int due_in_reset;
 
     function new(int unsigned seed);
       random = new(seed);
@@ -185,6 +195,7 @@ package amv_agents_pkg;
       gap_max = 8;
       transfers = 0;
       first_pending = 0;
+      due_in_reset = 0;
     endfunction
 
     function void send(amv_cu cu);
@@ -218,6 +229,9 @@ package amv_agents_pkg;
     int phase_kind;
     int phase_percent;
     bit low_edges [longint];
+    int held_into_reset;
+    bit keep_beats;
+    logic [319:0] beats [$];
 
     function new(int unsigned seed);
       random = new(seed);
@@ -225,6 +239,8 @@ package amv_agents_pkg;
       phase_left = 0;
       phase_kind = 0;
       phase_percent = 50;
+      held_into_reset = 0;
+      keep_beats = 0;
     endfunction
 
     // fo_ready as core edge number clock_edge samples it
@@ -331,6 +347,8 @@ package amv_agents_pkg;
     longint words_in;
     longint words_out;
     longint words_dropped;
+    int due_in_reset;
+    int offered_at_release;
 
     function new(int unsigned seed);
       random = new(seed);
@@ -338,6 +356,8 @@ package amv_agents_pkg;
       words_in = 0;
       words_out = 0;
       words_dropped = 0;
+      due_in_reset = 0;
+      offered_at_release = 0;
     endfunction
   endclass
 

@@ -39,16 +39,24 @@ module amv_axi_master (
   longint read_made = -1;
   bit rvalid_before = 0;
 
+  // ports at the edge before, for the first edge in reset
+  bit in_reset_before = 0;
+  bit [4:0] high_before = '0;
+
   logic quiet;
   logic settled;
   logic disturbed;
+  logic in_reset;
+  logic released;
 
   amv_reset_watch u_watch (
     .clk      (clk),
     .rst_n    (rst_n),
     .quiet    (quiet),
     .settled  (settled),
-    .disturbed(disturbed)
+    .disturbed(disturbed),
+    .in_reset (in_reset),
+    .released (released)
   );
 
   initial begin
@@ -74,9 +82,27 @@ module amv_axi_master (
     // port checks
     if (settled && $isunknown({awready, wready, bvalid, arready, rvalid}))
       fail($sformatf("cfg edge %0d: unknown AXI4-Lite control output", edge_count));
-    if (quiet && (awready || wready || arready || bvalid || rvalid))
+    if (in_reset && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0))
       fail($sformatf("cfg edge %0d: AXI4-Lite slave active in reset (awready %0b wready %0b arready %0b bvalid %0b rvalid %0b)",
                      edge_count, awready, wready, arready, bvalid, rvalid));
+    if (released && {awready, wready, arready, bvalid, rvalid} !== 5'b11100)
+      fail($sformatf("cfg edge %0d: first edge out of reset finds awready %0b wready %0b arready %0b bvalid %0b rvalid %0b, expected 1 1 1 0 0",
+                     edge_count, awready, wready, arready, bvalid, rvalid));
+    if (released)
+      axi.release_edges.push_back(edge_count);
+
+    // Ports that are high at the last edge before a reset and stay so without it: a ready with no
+    // request taken, a valid with no response taken.
+    if (in_reset && !in_reset_before)
+      foreach (high_before[i])
+        axi.high_into_reset[i] += high_before[i];
+    high_before[0] = awready === 1'b1 && !awvalid;
+    high_before[1] = wready === 1'b1 && !wvalid;
+    high_before[2] = arready === 1'b1 && !arvalid;
+    high_before[3] = bvalid === 1'b1 && !bready;
+    high_before[4] = rvalid === 1'b1 && !rready;
+    in_reset_before = in_reset;
+
     if (!disturbed && settled) begin
       if (b_waiting && (bvalid !== 1'b1 || bresp !== b_held))
         fail($sformatf("cfg edge %0d: write response withdrawn or changed before its transfer", edge_count));
@@ -87,13 +113,13 @@ module amv_axi_master (
       if (rvalid && $isunknown({rresp, rdata}))
         fail($sformatf("cfg edge %0d: unknown rresp or rdata", edge_count));
     end
-    b_waiting <= !quiet && bvalid === 1'b1 && !bready;
-    r_waiting <= !quiet && rvalid === 1'b1 && !rready;
+    b_waiting <= !in_reset && bvalid === 1'b1 && !bready;
+    r_waiting <= !in_reset && rvalid === 1'b1 && !rready;
     b_held <= bresp;
     r_held <= rresp;
     r_data_held <= rdata;
 
-    if (!rst_n) begin
+    if (!rst_n && !axi.hold_in_reset) begin
       if (axi.write_address.size() + axi.read_address.size() > 0)
         axi.epoch++;
       axi.forget();

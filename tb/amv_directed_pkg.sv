@@ -519,6 +519,111 @@ package amv_directed_pkg;
       return picture;
     endfunction
 
+    // PIC_SIZE 128x64 samples, one ctu column, coded as 66 ctu rows of four 64x64 cus of mixed kinds.
+    // Only the two top cus of ctu row 0 lie inside. Rows 64 and 65 need a ctu row count past 63.
+    function amv_picture deep_rows(int index);
+      amv_picture picture = start(index, 16, 8, 1'b0);
+      int kinds [4] = '{KIND_TRANS, KIND_AMVP, KIND_MERGE, KIND_INTRA};
+
+      picture.coded_width = 16;
+      picture.coded_height = 16 * 66;
+      for (int row = 0; row < 66; row++)
+        quad(picture, 0, row, kinds[row % 4], kinds[(row + 1) % 4], kinds[(row + 2) % 4], kinds[(row + 3) % 4]);
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 256x32 samples, to follow deep_rows. The cu at the right edge of ctu (0,0) lies
+    // partly below, so the first cu of ctu (1,0) reads the column set of that parity as the AMVP cu
+    // of row 0 of deep_rows wrote it, and not as the cu of row 64 at the same place would have.
+    // Ctu (0,0) keeps no affine cu, which leaves that cu's CP store entry in place.
+    function amv_picture after_deep_rows(int index);
+      amv_picture picture = start(index, 32, 4, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 32;
+      picture.coded_height = 16;
+      void'(add(picture, 0, 0, 0, 0, 6, 5, KIND_TRANS));
+      void'(add(picture, 0, 0, 0, 32, 6, 5, KIND_AMVP));
+      void'(add(picture, 0, 0, 64, 0, 6, 6, KIND_MERGE));
+      void'(add(picture, 0, 0, 0, 64, 7, 6, KIND_TRANS));
+      cu = affine_merge(picture, 1, 0, 0, 0, 5, 0);
+      cu.probe(POSITION_A1, FROM_COLUMN_SET, 1'b1);
+      void'(add(picture, 1, 0, 32, 0, 5, 5, KIND_TRANS));
+      void'(add(picture, 1, 0, 0, 32, 6, 5, KIND_AMVP));
+      void'(add(picture, 1, 0, 64, 0, 6, 6, KIND_MERGE));
+      void'(add(picture, 1, 0, 0, 64, 7, 6, KIND_INTRA));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    function amv_cu translational(amv_picture picture, int col, int row, int x, int y, int log2_w, int log2_h,
+                                  int mv_x, int mv_y);
+      amv_cu cu = add(picture, col, row, x, y, log2_w, log2_h, KIND_TRANS);
+      cu.inter_dir = 1;
+      cu.ref_idx[0] = 0;
+      cu.mv[0][0] = mv_x;
+      cu.mv[0][1] = mv_y;
+      return cu;
+    endfunction
+
+    // Three pictures around a picture of width 0. The first, 256x256 samples of one 128x128 L0 cu a
+    // ctu, leaves (1000, -1000) in line columns 16 to 31 and (-3000, 2500) in row 31 of the field store.
+    function amv_picture line_source(int index);
+      amv_picture picture = start(index, 32, 32, 1'b0);
+      void'(translational(picture, 0, 0, 0, 0, 7, 7, 400, 400));
+      void'(translational(picture, 1, 0, 0, 0, 7, 7, 1000, -1000));
+      void'(translational(picture, 0, 1, 0, 0, 7, 7, 500, 500));
+      void'(translational(picture, 1, 1, 0, 0, 7, 7, -3000, 2500));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // PIC_SIZE width 0 and height 256 samples, two ctus of one intra cu each, both outside. Neither
+    // ctu end may copy a column.
+    function amv_picture zero_width(int index);
+      amv_picture picture = start(index, 0, 32, 1'b0);
+
+      picture.coded_width = 32;
+      picture.coded_height = 16;
+      void'(add(picture, 0, 0, 0, 0, 7, 7, KIND_INTRA));
+      void'(add(picture, 1, 0, 0, 0, 7, 7, KIND_INTRA));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
+    // A picture of 160x256 samples. The carried end of the outside ctu (1,0) copies columns 16 to 19
+    // from the affine AMVP cu at the bottom of ctu (0,0), whose first column is 16 and last 31. The
+    // merge cu that starts ctu (1,1) inherits that model from B1 at column 19, so it reads column 31
+    // as line_source left it.
+    function amv_picture stale_column(int index);
+      amv_picture picture = start(index, 20, 32, 1'b0);
+      amv_cu cu;
+
+      picture.coded_width = 32;
+      picture.coded_height = 32;
+      void'(translational(picture, 0, 0, 0, 0, 7, 6, 200, 100));
+      cu = add(picture, 0, 0, 0, 64, 7, 6, KIND_AMVP);
+      cu.six_param = 0;
+      cu.inter_dir = 1;
+      cu.ref_idx[0] = 0;
+      cu.amvp_sel[0] = 0;
+      cu.mvd[0][0][0] = 40;
+      cu.mvd[0][0][1] = -20;
+      cu.mvd[0][1][0] = -300;
+      cu.mvd[0][1][1] = 250;
+      void'(add(picture, 1, 0, 0, 0, 7, 7, KIND_TRANS));
+      void'(translational(picture, 0, 1, 0, 0, 7, 7, -100, 50));
+      cu = affine_merge(picture, 1, 1, 0, 0, 5, 0);
+      cu.probe(POSITION_B1, FROM_LINE, 1'b1);
+      void'(add(picture, 1, 1, 0, 32, 5, 5, KIND_TRANS));
+      void'(add(picture, 1, 1, 0, 64, 5, 6, KIND_AMVP));
+      void'(add(picture, 1, 1, 32, 0, 5, 7, KIND_TRANS));
+      void'(add(picture, 1, 1, 64, 0, 6, 7, KIND_MERGE));
+      mark_outside(picture);
+      return picture;
+    endfunction
+
     // four kept affine cus, then a ctu of sixteen cus that wraps into a ctu row beyond the picture
     function amv_picture outside_busy(int index);
       amv_picture picture = start(index, 16, 16, 1'b0);

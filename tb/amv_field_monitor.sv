@@ -12,18 +12,23 @@ module amv_field_monitor (
   import amv_scoreboard_pkg::*;
 
   bit waiting = 0;
+  bit in_reset_before = 0;
   logic [319:0] waiting_data = '0;
 
   logic quiet;
   logic settled;
   logic disturbed;
+  logic in_reset;
+  logic released;
 
   amv_reset_watch u_watch (
     .clk      (clk),
     .rst_n    (rst_n),
     .quiet    (quiet),
     .settled  (settled),
-    .disturbed(disturbed)
+    .disturbed(disturbed),
+    .in_reset (in_reset),
+    .released (released)
   );
 
   initial
@@ -34,16 +39,24 @@ module amv_field_monitor (
 
     if (settled && $isunknown(fo_valid))
       fail($sformatf("cycle %0d: fo_valid unknown", cycle));
-    if (quiet && fo_valid === 1'b1)
+    if (in_reset && fo_valid === 1'b1)
       fail($sformatf("cycle %0d: fo_valid high while the core is in reset", cycle));
 
-    if (settled && !quiet) begin
+    // a refused beat that meets the first edge in reset
+    if (in_reset && !in_reset_before && waiting)
+      field.held_into_reset++;
+    in_reset_before = in_reset;
+
+    if (settled && !in_reset) begin
       if (waiting && !disturbed && (fo_valid !== 1'b1 || fo_data !== waiting_data))
         fail($sformatf("cycle %0d: beat withdrawn or changed before its transfer", cycle));
-      if (fo_valid === 1'b1 && fo_ready)
+      if (fo_valid === 1'b1 && fo_ready) begin
         board.beat(fo_data, cycle);
+        if (field.keep_beats)
+          field.beats.push_back(fo_data);
+      end
     end
-    waiting <= settled && !quiet && fo_valid === 1'b1 && !fo_ready;
+    waiting <= settled && !in_reset && fo_valid === 1'b1 && !fo_ready;
     waiting_data <= fo_data;
 
     fo_ready <= field.ready_for(cycle + 1);

@@ -13,17 +13,25 @@ module amv_intake_driver (
 
   int gap_left = 0;
   bit ready_before = 0;
+  bit in_reset_before = 0;
+  longint last_transfer = -1;
+  longint spacing = -1;
+  longint spacing_before = -1;
 
   logic quiet;
   logic settled;
   logic disturbed;
+  logic in_reset;
+  logic released;
 
   amv_reset_watch u_watch (
     .clk      (clk),
     .rst_n    (rst_n),
     .quiet    (quiet),
     .settled  (settled),
-    .disturbed(disturbed)
+    .disturbed(disturbed),
+    .in_reset (in_reset),
+    .released (released)
   );
 
   initial begin
@@ -35,16 +43,25 @@ module amv_intake_driver (
     // port checks
     if (settled && $isunknown(ci_ready))
       fail($sformatf("cycle %0d: ci_ready unknown", cycle));
-    if (quiet && ci_ready === 1'b1)
+    if (in_reset && ci_ready === 1'b1)
       fail($sformatf("cycle %0d: ci_ready high while the core is in reset", cycle));
+
     if (settled && !disturbed && ready_before && ci_ready === 1'b1)
       fail($sformatf("cycle %0d: ci_ready high in two cycles in a row", cycle));
     ready_before = settled && ci_ready === 1'b1;
+
+    // transfers at a steady spacing that puts the next one at the first edge in reset
+    if (in_reset && !in_reset_before && spacing > 0 && spacing == spacing_before && cycle - last_transfer == spacing)
+      intake.due_in_reset++;
+    in_reset_before = in_reset;
 
     // transfer
     if (ci_valid && ci_ready === 1'b1) begin
       board.take(intake.offered, ci_data, cycle);
       intake.transfers++;
+      spacing_before = spacing;
+      spacing = last_transfer >= 0 && !disturbed ? cycle - last_transfer : -1;
+      last_transfer = cycle;
       if (intake.offered.first_pic && intake.first_pending > 0)
         intake.first_pending--;
       intake.offering = 0;

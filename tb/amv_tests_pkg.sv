@@ -52,9 +52,7 @@ package amv_tests_pkg;
       vif.byp_rst_n = 1'b0;
       repeat (6) @(posedge vif.cfg_clk);
       @(negedge vif.core_clk);
-      vif.core_rst_n = 1'b1;
-      vif.cfg_rst_n = 1'b1;
-      vif.byp_rst_n = 1'b1;
+      set_resets(1'b1);
       repeat (4) @(posedge vif.cfg_clk);
     endtask
 
@@ -149,11 +147,19 @@ package amv_tests_pkg;
       vif.byp_rst_n = 1'b1;
     endtask
 
+    // Called at a falling edge of core_clk, which is no edge of cfg_clk. byp_clk may rise at that
+    // instant, so its reset waits for the next falling edge of byp_clk.
+    task automatic set_resets(bit value);
+      vif.core_rst_n = value;
+      vif.cfg_rst_n = value;
+      @(negedge vif.byp_clk);
+      vif.byp_rst_n = value;
+    endtask
+
     task automatic all_resets(bit assert_reset);
       @(negedge vif.cfg_clk);
-      vif.core_rst_n = !assert_reset;
-      vif.cfg_rst_n = !assert_reset;
-      vif.byp_rst_n = !assert_reset;
+      @(negedge vif.core_clk);
+      set_resets(!assert_reset);
     endtask
 
     task automatic wait_transfers(int count);
@@ -738,6 +744,9 @@ package amv_tests_pkg;
 
       // resets starting in each cycle around a transfer
       reset_sweeps();
+
+      // ports at the first edge of each reset and the first edge after it
+      port_edges();
     endtask
 
     // a first cu of a picture waits while CTRL.enable is 0 and goes once it is set
@@ -814,9 +823,7 @@ package amv_tests_pkg;
         send_picture(picture);
         repeat (offset) @(posedge vif.core_clk);
         @(negedge vif.core_clk);
-        vif.core_rst_n = 1'b0;
-        vif.cfg_rst_n = 1'b0;
-        vif.byp_rst_n = 1'b0;
+        set_resets(1'b0);
         repeat (3) @(negedge vif.cfg_clk);
         all_resets(1'b0);
         repeat (4) @(posedge vif.cfg_clk);
@@ -825,6 +832,105 @@ package amv_tests_pkg;
         drain();
       end
       check_core_registers("resets at transfers");
+    endtask
+
+    // The watches of each domain check every ready and valid output at every edge against a model of
+    // the synchronizer. These cases put traffic on each port so that it would be high at the first
+    // edge in reset, and offer AXI4-Lite requests through a register reset.
+    task automatic port_edges();
+      amv_directed directed = new(random);
+      amv_picture picture;
+      logic [31:0] value;
+      logic [1:0] response;
+      bit done;
+      int start;
+      int write_index;
+      int read_index;
+      string names [5] = '{"axi_awready", "axi_wready", "axi_arready", "axi_bvalid", "axi_rvalid"};
+
+      // ci_ready: cus discarded while the core waits for a first cu are taken at a steady spacing, and a
+      // core reset starts at each cycle after one of them
+      field.ready_mode = 0;
+      core_reset_pulse(4);
+      repeat (10) @(posedge vif.core_clk);
+      for (int offset = 0; offset < 4; offset++) begin
+        start = intake.transfers;
+        send_without_first(directed.outside_empty(140 + offset, 0, 0));
+        wait_transfers(start + 4);
+        repeat (offset) @(posedge vif.core_clk);
+        core_reset_pulse(4);
+        drain();
+      end
+      check_core_registers("core resets among discarded cus");
+
+      // fo_valid: a beat refused until the core reset
+      picture = directed.start(144, 16, 16, 1'b0);
+      directed.quad(picture, 0, 0, KIND_AMVP, KIND_TRANS, KIND_MERGE, KIND_AMVP);
+      field.ready_mode = 2;
+      start = intake.transfers;
+      run_picture(picture);
+      wait_transfers(start + 1);
+      repeat (40) @(posedge vif.core_clk);
+      core_reset_pulse(4);
+      field.ready_mode = 0;
+      drain();
+      check_core_registers("core reset with a beat refused");
+
+      // every AXI4-Lite output: both responses held by bready and rready low, with the request
+      // registers empty
+      axi.bready_mode = 2;
+      axi.rready_mode = 2;
+      void'(axi.post_write(ADDR_ID, 32'h0, 4'hF));
+      void'(axi.post_read(ADDR_ID));
+      repeat (10) @(posedge vif.cfg_clk);
+      cfg_reset_pulse(4);
+      axi.bready_mode = 0;
+      axi.rready_mode = 0;
+      repeat (6) @(posedge vif.cfg_clk);
+
+      // a write and a read first offered at the first edge in reset, by a master that keeps them
+      // through the reset, are taken at the first edge after it
+      axi.hold_in_reset = 1;
+      fork
+        cfg_reset_pulse(4);
+        begin
+          repeat (2) @(negedge vif.cfg_clk);
+          write_index = axi.post_write(ADDR_ID, 32'h0, 4'hF);
+          read_index = axi.post_read(ADDR_ID);
+        end
+      join
+      axi.wait_write(write_index, response, done);
+      if (!done || response !== RESP_OKAY)
+        fail($sformatf("write offered through a register reset: response %0d", response));
+      axi.wait_read(read_index, value, response, done);
+      if (!done || response !== RESP_OKAY || value !== ID_VALUE)
+        fail($sformatf("read of ID offered through a register reset gives 0x%08h, response %0d", value, response));
+      axi.hold_in_reset = 0;
+      if (axi.release_edges.size() == 0 || axi.aw_edge.size() <= write_index || axi.ar_edge.size() <= read_index)
+        fail("requests offered through a register reset: no release edge or no transfer");
+      else if (axi.aw_edge[write_index] != axi.release_edges[$] || axi.w_edge[write_index] != axi.release_edges[$]
+               || axi.ar_edge[read_index] != axi.release_edges[$])
+        fail($sformatf("requests offered through a register reset: aw, w and ar taken at cfg edges %0d, %0d and %0d, expected %0d",
+                       axi.aw_edge[write_index], axi.w_edge[write_index], axi.ar_edge[read_index],
+                       axi.release_edges[$]));
+
+      // byp_out_valid: a word in every cycle across a reset of the pass-through
+      bypass.valid_percent = 100;
+      repeat (10) @(posedge vif.byp_clk);
+      byp_reset_pulse(4);
+      repeat (10) @(posedge vif.byp_clk);
+      bypass.valid_percent = 70;
+
+      $display("ports due high at the first edge in reset: ci_ready %0d, fo_valid %0d, byp_out_valid %0d", intake.due_in_reset,
+               field.held_into_reset, bypass.due_in_reset);
+      $display("AXI4-Lite ports due high at the first edge in reset: %0d %0d %0d %0d %0d; pass-through releases with words on both sides %0d",
+               axi.high_into_reset[0], axi.high_into_reset[1], axi.high_into_reset[2], axi.high_into_reset[3],
+               axi.high_into_reset[4], bypass.offered_at_release);
+      if (intake.due_in_reset == 0 || field.held_into_reset == 0 || bypass.due_in_reset == 0 || bypass.offered_at_release == 0)
+        fail("port edges: a core or pass-through port is never due high at the first edge in reset, or no word meets a release");
+      foreach (names[i])
+        if (axi.high_into_reset[i] == 0)
+          fail($sformatf("port edges: %s is never due high at the first edge in reset", names[i]));
     endtask
 
     // cus outside the picture
@@ -886,6 +992,27 @@ package amv_tests_pkg;
       run_picture(picture);
       drain();
       check_core_registers("ctu row beyond the picture, then a narrower picture");
+
+      // a picture of width 0 copies no line column
+      run_picture(directed.line_source(13));
+      drain();
+      run_picture(directed.zero_width(14));
+      drain();
+      field.beats.delete();
+      field.keep_beats = 1;
+      run_picture(directed.stale_column(15));
+      drain();
+      field.keep_beats = 0;
+      check_stale_column();
+      check_core_registers("line column right of a picture after a picture of width 0");
+
+      // ctu rows 64 and 65 of a picture one ctu row high are outside, and their cus write no store
+      run_picture(directed.deep_rows(16));
+      drain();
+      check_core_registers("66 ctu rows coded for one");
+      run_picture(directed.after_deep_rows(17));
+      drain();
+      check_core_registers("column set read after 66 ctu rows");
 
       // PIC_SIZE with a zero field: every cu is outside, STATUS.busy stays 0 and LIST_LATENCY keeps 0
       field.ready_mode = 0;
@@ -952,6 +1079,28 @@ package amv_tests_pkg;
         fail("outside pictures miss some of their neighbour cases");
       $display("outside cus: %0d of %0d taken", board.outside, board.taken);
       $display("shortest spacing from an outside transfer to the next: %0d edges", board.outside_spacing());
+    endtask
+
+    // The merge cu that starts ctu (1,1) of stale_column is the fourth cu of that picture with beats.
+    // Its line model ends at column 31, which holds (1000, -1000) from line_source, so lane 0 of quad
+    // (3,0) carries L0 (1167, -985).
+    task automatic check_stale_column();
+      int cu_number = 0;
+      bit found = 0;
+
+      foreach (field.beats[i]) begin
+        logic [319:0] beat = field.beats[i];
+        if (cu_number == 3 && beat[311:308] == 3 && beat[315:312] == 0) begin
+          found = 1;
+          if (beat_field(beat, 0, 0) != 1167 || beat_field(beat, 0, 1) != -985)
+            fail($sformatf("merge cu over a line column right of the picture: quad (3,0) lane 0 L0 (%0d, %0d), expected (1167, -985)",
+                           beat_field(beat, 0, 0), beat_field(beat, 0, 1)));
+        end
+        if (beat[319])
+          cu_number++;
+      end
+      if (!found)
+        fail("merge cu over a line column right of the picture: no beat of quad (3,0)");
     endtask
 
     // two 16x16 cus in a picture 16x16 samples: the first, with first_pic, is kept, the second lies
