@@ -294,6 +294,33 @@ The spare-cell plan (Peppermint-AMV specification, Spare cells) was reviewed fro
      - The equivalence check of the sign-off does not pair registers one to one, so a function-equal register passes under any name.
      - sign-off ``equiv`` of run ``sp1`` with 72 unused spare flops
 
+Release 2.2: reset edges and CTU counts
+---------------------------------------
+
+The RTL repair of release 2.2 (Peppermint-AMV interface, Resets and Revisions) was reviewed from the requirements, the plan and a description of the change, with the changed RTL, before its first layout run. The reviewer simulated the synchronizer with the register block at each edge around a register reset, and the intake's counts at the limits of ``PIC_SIZE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - ``axi_rready`` and ``axi_bready`` held at 1. A read taken at the first edge that samples ``cfg_rst_n`` low makes its response at the second, where the gated ``axi_rvalid`` is already 0, and the third clears it, so the read is never answered. A write taken at the first edge acts (a clear of ``ERROR`` reaches the core) with no response.
+     - moderate
+     - None in the design: the response could first be sent at the third edge, at which the domain is in reset. The interface states that such requests get no response, and the integration notes require the master to be reset with the register domain or to have nothing outstanding at the reset.
+     - none; stated limit
+   * - The testbench of release 2.1 passes on the repaired RTL and on the RTL before the repair, so no test shows any of the three faults.
+     - moderate
+     - The bench checks every ready and valid output against a model of the synchronizer at every edge, and the outside runs gain a picture of 66 CTU rows and a picture of width 0. Each fails on the RTL of release 2.1.
+     - ``+test=resets`` (the reset watch in every run, and the port edge cases at its end); ``+test=outside`` (the pictures of 66 CTU rows and of width 0)
+   * - The gated outputs are now timed from the second synchronizer stage through the reset tree. ``fo_valid`` had 102 ps of setup slack from its own flop in release 1.2, and its pin lies about 287 um from ``core_rst_n``, so the new path could use most of that slack; ``byp_out_valid`` lies about 357 um from ``byp_rst_n``.
+     - minor (not shown)
+     - None needed: on the routed layout of run ``r15`` the worst setup slack at SS is 151.2 ps at ``fo_valid``, 177.8 ps at ``ci_ready``, 275.9 ps at ``byp_out_valid`` and over 1,100 ps at the AXI4-Lite outputs, in the router's timer on the hand-off parasitics.
+     - run ``r15``; sign-off port budgets in the release run
+
+The review found the rest of the change correct and worked these cases through it: every gated port at the edges around assertion and release in each domain, with the AXI4-Lite readies high from the second edge that samples ``cfg_rst_n`` high, ``ci_ready`` from the fourth and ``byp_in_valid`` first taken at the third; resets of one domain and of all three, at the minimum length and as pulses that the first stage samples once or twice, in which ports and logic always agree because both follow the second stage; transfers at the second edge that samples a reset low, which are made and then cleared; the first synchronizer stage still feeding only the second; scan shift and equivalence, which the gates do not change; a height of 1023 with rows 63 to 65, and widths of 0 with heights of 0 and 32, in which no carried CTU end copies a column.
+
 Margins watched
 ---------------
 

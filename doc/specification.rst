@@ -545,6 +545,8 @@ Clocks
 
 The core and register domains exchange data directly, without synchronizers: the core reads ``CTRL`` and ``PIC_SIZE``, and the registers read the status. These paths are timed as one clock with its half-rate copy. The two clock ports reach each placement of the block through separate branches of the SoC tree, so the integration notes bound their skew at 20 ps and the constraints add that skew to the uncertainty between the two clocks in both directions. The pass-through has no path to or from the other domains. The reset inputs are asynchronous and are bounded by a maximum delay to their synchronizers.
 
+Each ready and valid output is the AND of its flop and the inverse of its domain's synchronized reset, so that it is 0 at every edge at which the domain is in reset (Peppermint-AMV interface, Resets). The port flops are not cleared from the first synchronizer stage instead, because that stage can be metastable and must feed only the second. The output budgets of the interface hold from both flops.
+
 The modes are ``func``, with every clock at its period and ``scan_en`` at 0, and ``shift``, with all three clocks at 10 ns and ``scan_en`` at 1.
 
 Scan
