@@ -95,7 +95,7 @@ what = "unread_input"
 names = ["ci_data[34]", "ci_data[35]", "ci_data[36]", "ci_data[37]", "ci_data[38]", "ci_data[39]", "ci_data[40]", "ci_data[41]", "ci_data[42]", "ci_data[43]", "ci_data[44]", "ci_data[45]", "ci_data[46]", "ci_data[47]"]
 reason = "bits 47:34 of the CU descriptor header are reserved and written as 0 (Peppermint-AMV interface, CU descriptor)"
 
-# targets of release 2.0; the cell area counts the spare cells, and insertion delay,
+# targets of release 2.0, kept by release 2.2; the cell area counts the spare cells, and insertion delay,
 # clock slew at every tree pin, SRAM input hold and the area without spares are
 # the project checks of make signoff
 [[goal]]
