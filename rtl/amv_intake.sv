@@ -224,10 +224,11 @@ module amv_intake
   assign judged_width = offered.first_pic ? cfg_pic_width : pic_width;
   assign judged_height = offered.first_pic ? cfg_pic_height : pic_height;
   assign right_end = {1'b0, cu_ctu_col, 4'd0} + {7'd0, offered.cu_x[4:1]} + {6'd0, units_of(offered.log2_w)};
-  assign bottom_end = {cu_ctu_row, 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
+  assign bottom_end = {1'b0, cu_ctu_row[5:0], 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
 
-  // a row at or beyond the picture height also fails the bottom test
-  assign outside_next = !discard & ((right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
+  // a row at or beyond the picture height also fails the bottom test, and every row
+  // from 64 on lies below the tallest picture
+  assign outside_next = !discard & (cu_ctu_row[6] | (right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
 
   // The judgement is registered with ready, since cu_start fans out too widely
   // to take the comparison in its own cycle.
