@@ -188,14 +188,27 @@ foreach entry $macro_clocks {
   incr index
 }
 
-# The chains load nets of the trunk that the tree builder sized without them,
-# so the drivers of those nets take the root's cell to keep their edges sharp.
+# The chains load nets of the trunk that the tree builder sized without them.
+# A driver whose net the chains slow past the tree's slew aim takes the root's
+# cell. The others keep theirs, because the larger cell loads the stage above it
+# and delays its whole branch (run r16: 3.8 ps over the insertion limit).
+estimate_parasitics -placement
 set root_master [$db findMaster $clock_root_buffer]
 foreach name [dict keys $feeds] {
-  set driver [driver_cell [$block findNet $name]]
-  if {$driver ne "NULL" && [is_clock_buffer $driver] && [[$driver getMaster] getName] ne $clock_root_buffer} {
-    puts "cts: [$driver getName] [[$driver getMaster] getName] to $clock_root_buffer"
+  set net [$block findNet $name]
+  set driver [driver_cell $net]
+  if {$driver eq "NULL" || ![is_clock_buffer $driver] || [[$driver getMaster] getName] eq $clock_root_buffer} {
+    continue
+  }
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew > $clock_max_slew} {
+    puts [format "cts: %s %s to %s, slew %.1f ps" [$driver getName] [[$driver getMaster] getName] $clock_root_buffer $slew]
     $driver swapMaster $root_master
+  } else {
+    puts [format "cts: %s keeps %s, slew %.1f ps" [$driver getName] [[$driver getMaster] getName] $slew]
   }
 }
 
