@@ -67,6 +67,8 @@ module amv_intake
   logic         accepted;
   logic         discarded;
   logic         outside;
+  logic         beyond;
+  logic         skip;
   logic         outside_taken;
   logic [1:0]   settle_wait;
   logic         last_ctu_taken;
@@ -86,6 +88,8 @@ module amv_intake
   logic    ready_base;
   logic    ready_next;
   logic    outside_next;
+  logic    beyond_next;
+  logic [5:0] judged_row;
   logic    row_inside;
 
   assign offered = header_t'(in_data[47:0]);
@@ -142,7 +146,7 @@ module amv_intake
     if (rst) begin
       hold <= 1'b0;
     end else if (take) begin
-      hold <= !discard & !outside;
+      hold <= !discard & !skip;
     end else if (handoff) begin
       hold <= 1'b0;
     end
@@ -154,7 +158,7 @@ module amv_intake
     end
   end
 
-  assign cu_start = take & !discard & !outside;
+  assign cu_start = take & !discard & !skip;
   assign cu_data = {in_data[191:33], in_data[32] | start_carried, in_data[31:0]};
 
   // ctu of the offered cu
@@ -224,17 +228,26 @@ module amv_intake
   assign judged_width = offered.first_pic ? cfg_pic_width : pic_width;
   assign judged_height = offered.first_pic ? cfg_pic_height : pic_height;
   assign right_end = {1'b0, cu_ctu_col, 4'd0} + {7'd0, offered.cu_x[4:1]} + {6'd0, units_of(offered.log2_w)};
-  assign bottom_end = {1'b0, cu_ctu_row[5:0], 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
+  assign bottom_end = {1'b0, judged_row, 4'd0} + {7'd0, offered.cu_y[4:1]} + {6'd0, units_of(offered.log2_h)};
 
-  // a row at or beyond the picture height also fails the bottom test, and every row
-  // from 64 on lies below the tallest picture
-  assign outside_next = !discard & (cu_ctu_row[6] | (right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
+  // The bottom test takes the row count in six bits, as it wraps, and a row from 64
+  // on, below the tallest picture, is judged by its own register. Kept apart, the
+  // adders and comparators stay free of the saturating count, which left the
+  // sign-off's register comparison with the judgement undecided.
+  assign judged_row = offered.first_pic ? 6'd0 : (offered.first_ctu ? ctu_row[5:0] + {5'd0, next_wraps} : ctu_row[5:0]);
+
+  // a row at or beyond the picture height also fails the bottom test
+  assign outside_next = !discard & ((right_end > {1'b0, judged_width}) | (bottom_end > {1'b0, judged_height}));
+  assign beyond_next = !discard & cu_ctu_row[6];
 
   // The judgement is registered with ready, since cu_start fans out too widely
   // to take the comparison in its own cycle.
   always_ff @(posedge clk) begin
     outside <= outside_next;
+    beyond <= beyond_next;
   end
+
+  assign skip = outside | beyond;
 
   // Derived limits settle within three cycles of a take. After a kept cu the next
   // take comes nine or more edges later, after an outside cu the settle wait holds it off.
@@ -286,7 +299,7 @@ module amv_intake
       latency_affine <= 1'b0;
     end else if (take) begin
       latency <= '0;
-      latency_affine <= (offered.kind == KIND_MERGE || offered.kind == KIND_AMVP) & !discard & !outside;
+      latency_affine <= (offered.kind == KIND_MERGE || offered.kind == KIND_AMVP) & !discard & !skip;
     end else begin
       if (latency != 8'hff) begin
         latency <= latency + 8'd1;
@@ -329,7 +342,7 @@ module amv_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       start_carried <= 1'b0;
-    end else if (take & outside & new_ctu) begin
+    end else if (take & skip & new_ctu) begin
       start_carried <= 1'b1;
     end else if (handoff) begin
       start_carried <= 1'b0;
@@ -345,7 +358,7 @@ module amv_intake
     end else begin
       accepted <= take;
       discarded <= take & discard;
-      outside_taken <= take & outside;
+      outside_taken <= take & skip;
     end
   end
 
