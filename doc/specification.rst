@@ -750,7 +750,7 @@ RTL freeze
 
 The RTL is frozen at commit fe29656. Its synthesis measures 7,813 um2 of cells (55,859 cells, 10,286 registers), which with 12,944 um2 of macros at 52% gives the fixed outline: a core of 282.42 x 141.21 um (39,880 um2) and a die of 286.74 x 145.53 um (41,729 um2). Later RTL changes need a reason from a report, a review or a failing test. Release 1.1 changes no RTL; its synthesis measures 7,277 um2 of cells (49,945 cells), since the clock gates replace the enable multiplexers, on the same outline.
 
-Release 2.0 changes the RTL after the freeze for the function change of release 1.3 (Functional ECO 1 below, its design review and run ``r12``). Its synthesis measures 7,268 um2 of cells (49,854 cells, 10,295 registers) on the same outline, die, macro places and pins, which the floorplan check holds to those of release 1.3. Release 2.2 changes the RTL again, with ``STATUS.output_wait`` (Metal-only ECO 2 below) and the repairs that Peppermint-AMV interface, Revisions, gives, and is built from synthesis on the same outline.
+Release 2.0 changes the RTL after the freeze for the function change of release 1.3 (Functional ECO 1 below, its design review and run ``r12``). Its synthesis measures 7,268 um2 of cells (49,854 cells, 10,295 registers) on the same outline, die, macro places and pins, which the floorplan check holds to those of release 1.3. Release 2.2 changes the RTL again, with ``STATUS.output_wait`` (Metal-only ECO 2 below) and the repairs that Peppermint-AMV interface, Revisions, gives, and is built from synthesis on the same outline. Its synthesis gives 50,091 cells, 10,297 of them registers, and 19,950.8 um2 with the macros (runs ``r16`` and ``r18``).
 
 Functional ECO 1
 ~~~~~~~~~~~~~~~~
