@@ -39,8 +39,10 @@ def compare(rule, tolerance, reference_path, candidate_path):
     where = f"{reference_info['mode']} {reference_info['corner']}"
     failures = []
 
-    # An output under the hand-off SDC gets the least reconvergence credit of its clock,
-    # so it may be lower than under the project constraints by the spread of that credit.
+    # An output under the hand-off SDC gets the least reconvergence credit of its clock's
+    # setup paths, so it may be lower than under the project constraints by the spread of
+    # that credit, or by its own credit less the least where its path starts at another
+    # register (a hold path from a reset synchronizer behind a gated output).
     # The view folds the clock latency into its checks, so bounds that ignore it are only listed.
     credits = {}
     for direction, checks in reference.values():
@@ -48,6 +50,7 @@ def compare(rule, tolerance, reference_path, candidate_path):
             clock, _, credit = checks["setup"]
             credits.setdefault(clock, []).append(credit)
     spread = {clock: max(values) - min(values) for clock, values in credits.items()}
+    least = {clock: min(values) for clock, values in credits.items()}
 
     groups = {}
     for name in sorted(set(reference) | set(candidate)):
@@ -78,7 +81,8 @@ def compare(rule, tolerance, reference_path, candidate_path):
             group["deltas"].append(delta)
             low, high = -tolerance, tolerance
             if rule == "sdc" and direction == "output" and clock != "none":
-                low = -spread.get(clock, 0.0) - tolerance
+                loss = max(spread.get(clock, 0.0), ours[2] - least.get(clock, ours[2]))
+                low = -loss - tolerance
             if rule == "view" and clock == "none":
                 continue
             if not low <= delta <= high:
