@@ -90,7 +90,7 @@ The budgets enter the SDC as follows, where ``budget`` is the figure of the port
    * - ``set_output_delay -min``
      - credit - mean - late
 
-The offsets of the functional mode of release 2.1, measured on the routed ECO layout of run r14, in ps:
+The offsets of the functional mode of release 2.2, measured on the routed layout of run r19, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -103,58 +103,58 @@ The offsets of the functional mode of release 2.1, measured on the routed ECO la
      - credit
    * - slow
      - ``core_clk``
-     - 251.379
-     - -25.067
-     - 25.067
-     - 16.771
+     - 258.331
+     - -26.419
+     - 26.416
+     - 17.903
    * - slow
      - ``cfg_clk``
-     - 259.009
-     - -23.906
-     - 24.099
-     - 34.451
+     - 248.277
+     - -23.384
+     - 23.305
+     - 29.507
    * - slow
      - ``byp_clk``
-     - 201.500
-     - -20.656
-     - 20.654
-     - 16.301
+     - 198.936
+     - -20.304
+     - 20.304
+     - 16.144
    * - typical
      - ``core_clk``
-     - 184.198
-     - -14.190
-     - 14.189
-     - 9.060
+     - 189.067
+     - -14.244
+     - 14.244
+     - 10.060
    * - typical
      - ``cfg_clk``
-     - 189.328
-     - -12.471
-     - 12.237
-     - 17.659
+     - 182.146
+     - -12.318
+     - 12.322
+     - 15.431
    * - typical
      - ``byp_clk``
-     - 151.841
-     - -11.752
-     - 11.752
-     - 9.372
+     - 150.317
+     - -11.511
+     - 11.516
+     - 9.207
    * - fast
      - ``core_clk``
-     - 152.436
-     - -13.990
-     - 13.988
-     - 8.555
+     - 156.405
+     - -14.203
+     - 14.204
+     - 9.488
    * - fast
      - ``cfg_clk``
-     - 155.376
-     - -12.525
-     - 12.530
-     - 17.834
+     - 150.077
+     - -12.245
+     - 12.509
+     - 15.680
    * - fast
      - ``byp_clk``
-     - 128.441
-     - -11.304
-     - 11.303
-     - 9.089
+     - 127.212
+     - -11.248
+     - 11.222
+     - 8.947
 
 The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
 
@@ -459,7 +459,18 @@ On the sustained workload of the testbench (3,860 ns of the routed netlist at 85
 Spare cells
 -----------
 
-From release 2.0 the block holds 1,296 spare cells in 72 clusters for metal-only ECOs (Peppermint-AMV specification, Spare cells). Each cluster has two AO32, one each of OA332, AND2, OR2, AO21, OA21, NAND2 and NOR2, two inverters, three buffers, one scan flop, a tie-high and a tie-low cell, and a tie-low cell that ties every spare input of the cluster. Every logic cell has a cluster within 30 um. The spares are part of the netlist, GDS and LEF obstructions of the views, but drive nothing, and the spare flops have their clock tied off, so they add no clock pin load, no timing arc and no scan cell. ``reports/spares.txt`` lists each one. A later metal-only ECO uses them in place and leaves the base layers of the block unchanged, so the SoC's base-layer masks stay valid for the block.
+From release 2.0 the block holds spare cells for metal-only ECOs, 1,296 in 72 clusters in release 2.0 and 1,332 in 74 clusters in release 2.2 (Peppermint-AMV specification, Spare cells). Each cluster has two AO32, one each of OA332, AND2, OR2, AO21, OA21, NAND2 and NOR2, two inverters, three buffers, one scan flop, a tie-high and a tie-low cell, and a tie-low cell that ties every spare input of the cluster. Every logic cell has a cluster within 30 um. The spares are part of the netlist, GDS and LEF obstructions of the views, but drive nothing, and the spare flops have their clock tied off, so they add no clock pin load, no timing arc and no scan cell. ``reports/spares.txt`` lists each one. A later metal-only ECO uses them in place and leaves the base layers of the block unchanged, so the SoC's base-layer masks stay valid for the block.
+
+Release 2.2
+-----------
+
+Release 2.2 is built from synthesis on the outline, macro places and pins of release 1.3, so both placements of the block take its views with the same pins and budgets. What an integrator can see against release 2.1:
+
+- Each ready and valid output is 0 from the second edge that samples its domain's reset input low, one edge earlier than before, and the AXI4-Lite readies are 1 from the edge at which the register domain leaves reset, one edge earlier (Peppermint-AMV interface, Resets). These outputs pass one AND gate with the synchronized reset after their flops, and their output budgets hold as before.
+- A CU 64 CTU rows or more below the picture is discarded as outside, and a picture with a ``PIC_SIZE`` width of 0 writes no line store column.
+- ``ID`` still reads 0x414D5603, so software cannot tell release 2.2 from release 2.1 by it.
+- Every view, the base layers included, is new, and none may be mixed with those of release 2.1. The scan chains are stitched again (``reports/scan_chains.txt``), so test patterns must be generated again. The block holds 74 spare clusters of 1,332 cells, and no spare is used.
+- The hand-off SDCs carry the offsets of the table in Timing constraints.
 
 Release 2.1
 -----------
@@ -495,7 +506,7 @@ Release 1.3 is the ECO revision of the block (Peppermint-AMV interface, Revision
 Status
 ------
 
-Release 2.2 carries ``STATUS.output_wait`` in its RTL, with the repairs of Peppermint-AMV interface, Revisions, and is built from synthesis, so its views, base layers included, replace those of release 2.1. It has no run record yet, and the figures of these notes are those of the earlier releases.
+Release 2.2 is run r19: ``make signoff`` from a clean checkout at commit 528097d ended in SIGNOFF PASS at ``amv``, with every goal and every project check passing. Against release 2.1 the setup margin at SS falls from +70.8 to +69.6 ps and hold at FF rises from +9.7 to +10.1 ps. The ``core_clk`` skew rises from 43.5 to 64.7 ps, within the 67.3 ps that the releases hold, because the SRAM clock pins spread wider, from 213.6 to 278.3 ps at SS against 221.5 to 256.5 ps. Insertion is 304.3 ps on ``core_clk`` and 266.7 ps on ``cfg_clk``, the largest clock slew 57.9 ps, power 74.21 mW and the static drop 1.26% and 1.38% (estimates). The slow Liberty view reads ``fo_valid`` 6.14 ps stricter than the routed design, 0.14 ps beyond the read-back's allowance and on the safe side, and this is listed as open. The hand-off SDC is stricter than the block's constraints at ``ci_ready`` hold by 21.4 ps at the slow corner, because the hold path of that port starts at the reset synchronizer and gets more reconvergence credit in the block than the hand-off SDC gives any output.
 
 Release 2.1 is run r14: ``make signoff`` from a clean checkout at commit 6487e3d rebuilt release 2.0 identical to run r13 (the same routed DEF and netlist), built the ECO revision on it, and the ECO's sign-off ended in SIGNOFF PASS at ``amv_eco2``, with every goal of release 2.1 and every project check passing on both layouts. Against release 2.0 the setup margin at SS stays at +70.8 ps and hold at FF moves from +9.6 to +9.7 ps, the clock figures are unchanged (insertion 292.6 and 282.8 ps, ``core_clk`` skew 43.5 ps, clock slew 57.0 ps), power rises by 0.004 mW to 74.25 mW, and the static drop stays at 1.26% and 1.38% (estimates). The new path from the ``output_wait`` register to read data bit 3 meets setup at SS by 719 ps. In the sign-off timer the hand-off SDC of release 2.1 is looser than the block's constraints at no port (all 19,572 port checks of ``make eco-signoff-timer-compare`` within the comparison's 1 ps, runs/r14_eco_signoff_ports.txt), and the same holds for the hand-off SDC of release 2.0 written again by the hand-off rules of that commit (runs/r14_signoff_ports.txt). The outputs stay stricter under the hand-off SDC, by up to 33.4 ps at the slow corner in the functional mode.
 
