@@ -56,4 +56,4 @@ Hand-off
 
 The read-back of the slow Liberty view failed at ``fo_valid``, 6.14 ps stricter than the routed design against the 6 ps allowed (6.24 ps in ``r16``, within 6 ps in ``r18``). The view's clock-to-output arc takes the long-life cell derate on its whole delay, wires included, and ``fo_valid`` has the longest output path of the block. The miss is on the safe side and is listed in signoff/pending. The timing, transition, IR drop and clock-layer reports are runs/r19_timing.txt, runs/r19_transition.txt, runs/r19_ir.txt with the drop maps runs/r19_ir_VDD.png and runs/r19_ir_VSS.png, and runs/r19_clock_layers.txt. The layout picture is runs/r19_layout.png.
 
-Not run: ``make signoff-timer-compare`` on this build.
+``make signoff-timer-compare`` on this build passed all 19,568 port checks: every input within 0.001 ps of the block's constraints in the sign-off timer, and every output stricter under the hand-off SDC, by up to 34.9 ps at the slow corner in the functional mode (runs/r19_signoff_ports.txt).
