@@ -1,5 +1,5 @@
 r16: first release run of release 2.2, and the clock tree attempts r17a to r17c
-==============================================================================
+===============================================================================
 
 Run ``r16`` is ``make signoff SIGNOFF_ARGS=--record`` in a new clone at commit 9e8d3a6, followed by ``make handoff``. It took 31 minutes to the end of the project's checks. The sign-off command passed::
 
