@@ -5,7 +5,11 @@ Run ``r19`` is ``make signoff SIGNOFF_ARGS=--record`` in a new clone at commit 5
 
    SIGNOFF PASS amv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and every project check of ``make signoff`` passed (runs/r19_make_signoff.txt). The register comparison (``rtl``) passed with the row stop at 64 in a register of its own, where runs ``r15`` and ``r18`` had failed it.
+and every project check of ``make signoff`` passed (runs/r19_make_signoff.txt). ``signoff run signoff/amv.toml --release`` on the same build, with the checkout at 528097d and runs/signoff.csv as the run had written it, gave::
+
+   SIGNOFF PASS amv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check at 19 of 19 (runs/r19_release_signoff.txt). The register comparison (``rtl``) passed with the row stop at 64 in a register of its own, where runs ``r15`` and ``r18`` had failed it.
 
 .. list-table::
    :header-rows: 1
