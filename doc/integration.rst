@@ -158,11 +158,11 @@ The offsets of the functional mode of release 2.2, measured on the routed layout
 
 The shift mode has the same arrivals. Its ``core_clk`` credit is 0 at every corner, because the scan outputs of the ``cfg_clk`` and ``byp_clk`` chains are timed against ``core_clk`` and share no tree with its reference register.
 
-``make handoff`` times every port under both SDCs on the routed design, in the router's timer with the hand-off SPEF, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. This is the cause of the difference: the block's constraints time an output against a register's clock pin and so remove the pessimism of the tree that the two paths share (reconvergence credit), while the hand-off SDC gives the budget as a number that a timer can read without the block's netlist, with the least credit of the clock, which holds for every output. Giving each output its own credit would make the hand-off SDC optimistic for any output whose launch register changes in a later layout, so the hand-off SDC stays the stricter. In run r10 outputs were lower by up to 10.9 ps for ``byp_clk`` and ``core_clk`` and 14.0 ps for ``cfg_clk`` in the functional mode, and by 28.0 ps for ``core_clk`` in shift. In the functional mode the worst output slack of a clock is at most 6.2 ps lower (``core_clk`` setup at the fast corner); in shift it is 18.0 ps lower for ``core_clk``, against slacks of several nanoseconds. The spreads move from run to run (run r9: 17.9 ps for ``byp_clk``, 14.0 ps for ``cfg_clk``, 27.8 ps for ``core_clk`` in shift), because the reference registers change with the tree and its wiring. The check fails when an input differs by more than 1 ps or an output falls outside that spread by more than 1 ps.
+``make handoff`` times every port under both SDCs on the routed design, in the router's timer with the hand-off SPEF, at each mode and corner. Inputs and the bounds of the scan ports and resets agree within 0.002 ps. An output path that shares more of the tree with the reference register than the least gets more credit under the block's constraints, so outputs under the hand-off SDC are never higher and can be lower. This is the cause of the difference: the block's constraints time an output against a register's clock pin and so remove the pessimism of the tree that the two paths share (reconvergence credit), while the hand-off SDC gives the budget as a number that a timer can read without the block's netlist, with the least credit of the clock, which holds for every output. Giving each output its own credit would make the hand-off SDC optimistic for any output whose launch register changes in a later layout, so the hand-off SDC stays the stricter. In run r10 outputs were lower by up to 10.9 ps for ``byp_clk`` and ``core_clk`` and 14.0 ps for ``cfg_clk`` in the functional mode, and by 28.0 ps for ``core_clk`` in shift. In the functional mode the worst output slack of a clock is at most 6.2 ps lower (``core_clk`` setup at the fast corner); in shift it is 18.0 ps lower for ``core_clk``, against slacks of several nanoseconds. The spreads move from run to run (run r9: 17.9 ps for ``byp_clk``, 14.0 ps for ``cfg_clk``, 27.8 ps for ``core_clk`` in shift), because the reference registers change with the tree and its wiring. The check fails when an input differs by more than 1 ps, when an output is more than 1 ps looser, or when an output is stricter by more than 1 ps beyond the larger of two figures: the spread of the credit over the setup paths of the output's clock, and the credit of the output's own path less the least of those. The second figure is for a path that starts at another register than the setup paths. The hold path of ``ci_ready`` starts at the core reset synchronizer, and in run r19 it was 21.4 ps stricter at the slow corner, against a spread of 15.0 ps.
 
 The sign-off timer reads the block's output budgets differently. It captures an output at the reference register's late arrival for setup and at its early arrival for hold, without reconvergence credit. ``make signoff-timer-compare`` runs the sign-off command's slack check twice on the routed design, under the block's constraints and under the hand-off SDCs, and compares every port at each mode and corner (runs/r13_signoff_ports.txt for release 2.0, runs/r10_signoff_ports.txt for release 1.2). On run r19 all 19,568 port checks passed for release 2.2, with every input within 0.001 ps and every output stricter under the hand-off SDC, by up to 34.9 ps at the slow corner (runs/r19_signoff_ports.txt). On run r14 all 19,572 port checks passed for release 2.1 and for release 2.0, with every input within 0.001 ps and every output stricter under the hand-off SDC, by up to 33.4 ps (release 2.1) and 38.9 ps (release 2.0) at the slow corner (runs/r14_eco_signoff_ports.txt, runs/r14_signoff_ports.txt). Before run t1 the hand-off rules took the reference registers in the router's timer. On run r13, 750 of the 19,572 port checks failed the other way: every ``core_clk`` input at the slow corner, in both modes, had 2.3 ps more slack under the hand-off SDC than under the block's constraints (0.9 ps at the typical corner), so the hand-off SDC was the looser at these inputs. Outputs had 13.5 to 36.7 ps more slack under the block's constraints at the slow corner. On run r10, 750 of the 19,572 port checks failed: every ``core_clk`` input at the slow corner, in both modes, had 1.2 ps (setup) to 1.4 ps (hold) less slack under the hand-off SDC, against the comparison's 1 ps. The router's timer, which measures the offsets, puts the mean ``core_clk`` arrival 0.07 ps earlier than the sign-off timer on the same SPEF and so takes another reference register, whose early and late arrivals lie 1.3 ps further from the mean. The hand-off SDC is therefore the stricter at these inputs, and the miss is listed as open. The other inputs agreed within 0.8 ps. Outputs had 7.8 to 35.3 ps more slack under the block's constraints in the functional mode (``cfg_clk`` 7.8 to 14.2, ``byp_clk`` 10.7 to 25.8, ``core_clk`` 19.0 to 35.3 ps) and up to 53.3 ps in shift, so the hand-off SDC is the stricter at every output. On run r9 all port checks had passed, with inputs within 0.8 ps. On run r8 the inputs had missed by up to 5.4 ps, because the offsets were measured on the router's own extraction, which put the mean register arrivals up to 4.3 ps earlier than the sign-off's; they are now measured on the hand-off SPEF, which is the sign-off's extraction (Views). In release 1.0 the comparison was run once by hand, on the routed design of run r3 at the slow corner in the functional mode, where inputs agreed within 0.5 ps and outputs had 7.0 to 34.8 ps more slack under the block's constraints.
 
-The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r10 the inputs agreed within 1.3 ps, and the outputs within 6.1 ps (run r9: 1.7 and 5.9 ps; release 1.0: 4.9 ps at the outputs). The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 5.1 ps optimistic at the fast one. The check allows 6 ps, and run r10 misses it at ``fo_valid``, whose register drives the pin at the south-west corner through eleven repeaters: the slow view gives that port 6.1 ps less setup slack than the routed design. The miss is on the safe side and is listed as open. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
+The Liberty view of each corner is read back in the same target, as one cell in a wrapper, with the hand-off SDC of the functional mode, and compared port by port with the routed design under the same SDC. In run r10 the inputs agreed within 1.3 ps, and the outputs within 6.1 ps (run r9: 1.7 and 5.9 ps; release 1.0: 4.9 ps at the outputs). The view's clock-to-output arcs take the cell derate on their whole delay, wires and clock buffers included, so they are pessimistic at the slow corner and up to 5.1 ps optimistic at the fast one. The check allows 6 ps. In run r19 (release 2.2) it misses at ``fo_valid``, whose register drives the pin at the south-west corner through nine repeaters and the port's reset gate, and the slow view gives that port 6.14 ps less setup slack than the routed design (run r10: 6.1 ps through eleven repeaters). The miss is on the safe side and is listed as open. The view folds the clock latency into its checks, so it cannot represent the ``set_max_delay -ignore_clock_latency`` bounds of the scan ports and resets. These differ by 110 to 270 ps on the view and are listed, not compared. The view is written in the functional mode and is not read back in shift.
 
 The offsets belong to one routed database, whose name and SHA-256 stand on the first line of each SDC. They must be regenerated with ``make handoff`` after any change of the clock tree, of the routing or by an ECO, since each of these moves the arrivals and the credit. Make does so whenever the database is newer than the SDC.
 
@@ -438,7 +438,7 @@ Views
      - every spare cell from release 2.0 on: instance, cell, origin in um, orientation and the tie net of its cluster (Spare cells below)
      - 
 
-The Liberty views were read back into the timer by ``make handoff`` and timed against the hand-off SDC port by port; each agreed with the routed design within 6 ps at every corner. The block's SRAMs have only a typical timing view, so every path through them is an estimate at the slow and fast corners, with the derates of ``long_life.tcl``.
+The Liberty views are read back into the timer by ``make handoff`` and timed against the hand-off SDC port by port. In run r19 each agreed with the routed design within 6 ps at every port and corner except ``fo_valid`` in the slow view, which is 6.14 ps stricter (Timing constraints). The block's SRAMs have only a typical timing view, so every path through them is an estimate at the slow and fast corners, with the derates of ``long_life.tcl``.
 
 Scan
 ----
